@@ -10,10 +10,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan place flow check-placed check-placed-bad place-timing place-image
+.PHONY: synth floorplan place cts grt route finish flow check-placed check-placed-bad place-timing place-image
 
-# Physical flow through placement
-synth floorplan place:
+# Physical flow, a database saved at each stage
+synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
 flow: place check-placed
@@ -44,11 +44,11 @@ place-image: place
 model:
 	$(MAKE) -C model model
 
-# Checks of every landing: bench and mutants beside the flow through placement
+# Checks of every landing: bench, coverage, mutants and the reset check beside the flow through placement
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 
-ci-function:
-	signoff run signoff/l2_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
+ci-function: reset-xcheck reset-xcheck-bad
+	signoff run signoff/l2_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function -j 4
 
 ci-flow: check-placed check-placed-bad
 	signoff run signoff/l2_slice.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/ci-early
@@ -61,3 +61,11 @@ ci:
 	cat $(SIGNOFF_OUT)/ci-function.log; \
 	echo "flow and placement checks exit $$flow, bench and mutants exit $$bench"; \
 	test $$flow -eq 0 && test $$bench -eq 0
+
+# Feed points for the drop analysis, to paste into signoff/l2_slice.toml
+.PHONY: power-sources
+power-sources: floorplan
+	SOURCES_DB=$(RESULTS)/2_floorplan.odb SOURCES_OUT=$(FLOW_WORK)/power_sources.toml \
+	  openroad -no_init -exit $(CURDIR)/flow/scripts/power_sources.tcl
+
+include tests/tests.mk
