@@ -10,7 +10,8 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: synth floorplan place cts grt route finish flow check-placed check-placed-bad place-timing place-image
+.PHONY: synth floorplan place cts grt route finish flow check-placed check-placed-bad check-clock check-clock-bad \
+  place-timing place-image
 
 # Physical flow, a database saved at each stage
 synth floorplan place cts grt route finish:
@@ -30,6 +31,21 @@ check-placed-bad: place
 	  CHECK_DB=$(FLOW_WORK)/check/broken.odb
 	grep -q "FAIL macro_placement.*orientation R180" $(FLOW_WORK)/logs/asap7/l2_slice/base/check_placed_broken.log
 	grep -q "FAIL pins.*xbar_req_valid off the north edge" $(FLOW_WORK)/logs/asap7/l2_slice/base/check_placed_broken.log
+
+# Clock tree, hold buffers, Vt and utilization, on the tree's database or a later one
+DB ?= $(RESULTS)/4_cts.odb
+check-clock:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
+	  CHECK_DB=$(abspath $(DB))
+
+# The same check must fail with a data macro clocked past the tree
+check-clock-bad:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/break_clock.tcl RUN_LOG_NAME_STEM=break_clock \
+	  CHECK_DB=$(abspath $(DB)) BROKEN_DB=$(FLOW_WORK)/check/clock_broken.odb
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock_broken \
+	  CHECK_DB=$(FLOW_WORK)/check/clock_broken.odb
+	grep -q "FAIL skew_core_clk_slow: .* at data_bank.0.[^ ]*/clk to " $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
+	grep -q "FAIL skew_core_clk_fast: .* at data_bank.0.[^ ]*/clk to " $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
 
 # Run record: slow-corner timing and a picture of the placed design
 place-timing: place

@@ -58,5 +58,17 @@ export PRE_RESIZE_TCL = $(SCRIPTS)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/post_place.tcl
 
 # Clock tree
+export PRE_CTS_TCL = $(SCRIPTS)/pre_cts.tcl
+# Strong buffers keep the trunk and the balancing chains short
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRIPTS)/post_cts.tcl
+export MACRO_HOLD_CELL = HB2xp67_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/pre_global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/pre_final_report.tcl
