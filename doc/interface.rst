@@ -673,8 +673,9 @@ writes to read-only registers are ignored.
      - RO
      -
      - Bit 0 is set when the tag clear is done (ring accesses wait for the
-       clear, and the bit reads 1). Bits [8:4] give the tracker entries in use
-       and bits [15:12] the response slots in use.
+       clear, and the bit reads 1). Bits [8:4] give the tracker entries in use,
+       two cycles behind the tracker, and bits [15:12] the response slots in
+       use.
    * - 0x10 to 0x19
      - counters
      - RO
@@ -683,8 +684,10 @@ writes to read-only registers are ignored.
 
 The counters are 32 bits and wrap. Each one adds one per event while CONTROL
 bit 0 is set. A counter is incremented two edges after the edge at which its
-event happens, so an invalidation taken at edge N is counted at edge N+2. A
-clear in the same cycle as an event leaves the counter at 0.
+event happens, so an invalidation taken at edge N is counted at edge N+2. The
+lookup counters 0x10 to 0x15 take one edge more, because the tag pipeline
+registers the lookup's outcome once before it forms the event. A clear in the
+same cycle as an event leaves the counter at 0.
 Hit and miss counters look only at the first lookup of a new request. A request
 that is first parked behind an older request to its line counts as neither, and
 each of its replays counts at 0x18.

@@ -207,13 +207,30 @@ its free entry a cycle ahead and registers the replay candidate with its kind
 and bank. Its readout, memory-read and invalidation offers are also registered,
 one stage before their takers.
 
-These registers cost cycles only off the hit path. They add a cycle to a
-memory read and one or two cycles to an invalidation (the second comes from the
-responses-clear flag described below). A writeback slot freed by a send, or a
-tracker entry freed at T3, becomes usable one cycle later. The event pulses are
-registered before their counters, so each counter also counts one cycle later.
-No ordering rule changes, and a read hit still takes 7 cycles at 32 bytes per
-cycle.
+The tracker registers the late part of each T3 outcome (parking, allocation,
+fill way, invalidation and the waiter's successor) once and applies it to its
+entry one edge after T3. In the cycle between, the A1 lookups (request match,
+victim match, referenced ways) take that entry's state from the outcome
+register, so no lookup misses the update. Its replay, readout, memory-read and
+invalidation offers for that entry therefore start one cycle after its T3, and
+a parked entry sees its blocker leave one cycle later.
+
+These registers cost cycles only off the hit path. They add up to two cycles to
+a memory read and two or three cycles to an invalidation (one comes from the
+responses-clear flag described below). A writeback slot freed by a send becomes
+usable one cycle later, and a tracker entry freed at T3 two cycles later. The
+event pulses are registered before their counters, so each counter also counts
+one cycle later, and the lookup counters one more. No ordering rule changes,
+and a read hit still takes 7 cycles at 32 bytes per cycle.
+
+The pseudo-LRU read at A1 selects one of 128 trees. Pipeline control keeps the
+set in two one-hot registers beside its binary copy, one for the low four and
+one for the high three set bits, and the read is an AND-OR over the trees, so
+the set register no longer drives all 896 tree flops through one buffer tree.
+
+The tracker and each data bank take the core reset from a register of their
+own, so they enter and leave reset one edge after the rest of the core. The
+four-cycle minimum reset width covers this, and no port sees it.
 
 Hazards between requests to one line are decided at T3, in pipeline order. A
 request is parked when its line matches an older tracker entry, the victim line
@@ -335,7 +352,10 @@ cycle by cycle with the tag, tracker and scoreboard tables and only the stalls
 and bypasses stated above. Both check inclusion, data, order and deadlock. They
 found three faults in the earlier text of this plan, which gave the rules above
 for the responses-clear flag, the victim line in the T3 bypass and the wake-up
-of a miss parked for want of a way. Each counterexample is a directed case of
+of a miss parked for want of a way. The pipeline model applies each tracker
+update at T3. It does not model the tracker's outcome register or the one-cycle
+later offers and blocker release, which only delay events, and the testbench
+runs cover them. Each counterexample is a directed case of
 the review2 testbench run, as listed in the model README
 (``model/README.rst``).
 

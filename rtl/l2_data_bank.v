@@ -47,6 +47,16 @@ module l2_data_bank #(
   localparam [7:0] LOWER_WORDS = 8'hff >> (8 - ATOMIC_LANES);
   localparam [7:0] UPPER_WORDS = ~LOWER_WORDS;
 
+  // Reset copy
+  // The core reset arrives through a long buffer chain, so the bank resets from its own copy, one edge later
+  // than the units around it. The minimum reset width covers that edge, and while the receivers of our
+  // responses and readouts are still in reset they drop what we send.
+  reg local_reset;
+
+  always @(posedge clk) begin
+    local_reset <= rst;
+  end
+
   // Command register
   // The fields load only when the op in the T2 register is on this bank, which is known early in the T3 cycle.
   // cmd_valid comes from the tag compare, too late for a clock gate enable, so it has its own flop.
@@ -62,7 +72,7 @@ module l2_data_bank #(
   reg [1:0]   command_slot;
 
   always @(posedge clk) begin
-    if (rst)
+    if (local_reset)
       command_valid <= 1'b0;
     else
       command_valid <= cmd_valid;
@@ -161,7 +171,7 @@ module l2_data_bank #(
   reg       access_forward;
 
   always @(posedge clk) begin
-    if (rst)
+    if (local_reset)
       access_valid <= 1'b0;
     else
       access_valid <= command_accesses & ~command_writes;
@@ -175,7 +185,7 @@ module l2_data_bank #(
   assign command_matches_merge = (command_way == merge_way) & (command_set == merge_set);
 
   always @(posedge clk) begin
-    if (rst)
+    if (local_reset)
       access_forward <= 1'b0;
     else
       access_forward <= command_matches_merge & merge_last_pass;
@@ -222,9 +232,11 @@ module l2_data_bank #(
   reg  [255:0] read_sector;
   reg  [1:0]   readout_slot;
   wire [255:0] macro_sector;
+  wire [255:0] read_source;
 
   assign access_merges = access_valid & ((access_kind == KIND_RMW_WRITE) | (access_kind == KIND_ATOMIC));
   assign macro_sector = macro_read_data[256*access_way[2:1] +: 256];
+  assign read_source = access_forward ? result_sector : macro_sector;
 
   l2_clock_gate u_read_gate (
     .clk(clk),
@@ -234,14 +246,11 @@ module l2_data_bank #(
   );
 
   always @(posedge read_clk) begin
-    if (access_forward)
-      read_sector <= result_sector;
-    else
-      read_sector <= macro_sector;
+    read_sector <= read_source;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       rsp_valid <= 1'b0;
       rdo_valid <= 1'b0;
     end else begin
@@ -264,7 +273,7 @@ module l2_data_bank #(
   // Merge passes
   // A second pass always follows its first directly, and the write-back follows the last pass
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       merge_first_pass <= 1'b0;
       merge_second_pass <= 1'b0;
       merge_writing <= 1'b0;
@@ -331,7 +340,18 @@ module l2_data_bank #(
   end
 
   // Atomic lanes, lane j on word j or on word ATOMIC_LANES+j
+  // Each lane takes its old word, operand and swap word from registers loaded on the edge that starts the
+  // pass, so that the forwarding loop holds only the lane and the result select. The first pass loads the
+  // old word beside the read register, and a second pass reloads it from the read register.
   wire [32*ATOMIC_LANES-1:0] lane_result;
+  wire lane_clk;
+
+  l2_clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(lanes_active_next),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
 
   genvar lane;
   generate
@@ -339,9 +359,12 @@ module l2_data_bank #(
       wire        enable_next;
       wire        swap_allowed_next;
       wire [31:0] lower_swap;
-      wire [31:0] lane_old;
-      wire [31:0] lane_operand;
-      wire [31:0] lane_swap;
+      wire [31:0] old_next;
+      wire [31:0] operand_next;
+      wire [31:0] swap_next;
+      reg  [31:0] lane_old;
+      reg  [31:0] lane_operand;
+      reg  [31:0] lane_swap;
       reg         take_sum;
       reg         take_minimum;
       reg         take_maximum;
@@ -361,30 +384,31 @@ module l2_data_bank #(
 
       if (lane + ATOMIC_LANES < 8) begin : both_groups
         localparam UPPER = lane + ATOMIC_LANES;
-        wire [31:0] upper_swap;
-        reg         lane_upper;
-
-        always @(posedge clk) begin
-          lane_upper <= upper_next;
-        end
-
-        if (UPPER < 7) begin : upper_swap_word
-          assign upper_swap = operand_data[32*UPPER+63:32*UPPER+32];
-        end else begin : upper_no_swap
-          assign upper_swap = 32'd0;
-        end
+        wire [31:0] first_old;
 
         assign enable_next = lanes_active_next & (upper_next ? operand_word_enable[UPPER] : operand_word_enable[lane]);
         assign swap_allowed_next = upper_next ? (UPPER % 2 == 0) : (lane % 2 == 0);
-        assign lane_old = lane_upper ? read_sector[32*UPPER +: 32] : read_sector[32*lane +: 32];
-        assign lane_operand = lane_upper ? operand_data[32*UPPER +: 32] : operand_data[32*lane +: 32];
-        assign lane_swap = lane_upper ? upper_swap : lower_swap;
+        assign first_old = operand_upper_first ? read_source[32*UPPER +: 32] : read_source[32*lane +: 32];
+        assign old_next = pass_second_next ? read_sector[32*UPPER +: 32] : first_old;
+        assign operand_next = upper_next ? operand_data[32*UPPER +: 32] : operand_data[32*lane +: 32];
+
+        if (UPPER < 7 && UPPER % 2 == 0) begin : upper_swap_word
+          assign swap_next = upper_next ? operand_data[32*UPPER+63:32*UPPER+32] : lower_swap;
+        end else begin : lower_swap_only
+          assign swap_next = lower_swap;
+        end
       end else begin : lower_group
         assign enable_next = lanes_active_next & ~upper_next & operand_word_enable[lane];
         assign swap_allowed_next = lane % 2 == 0;
-        assign lane_old = read_sector[32*lane +: 32];
-        assign lane_operand = operand_data[32*lane +: 32];
-        assign lane_swap = lower_swap;
+        assign old_next = read_source[32*lane +: 32];
+        assign operand_next = operand_data[32*lane +: 32];
+        assign swap_next = lower_swap;
+      end
+
+      always @(posedge lane_clk) begin
+        lane_old <= old_next;
+        lane_operand <= operand_next;
+        lane_swap <= swap_next;
       end
 
       always @(posedge clk) begin

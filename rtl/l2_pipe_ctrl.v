@@ -82,6 +82,8 @@ module l2_pipe_ctrl (
   output reg  [7:0]   op_id,
   output reg  [32:0]  op_line,
   output reg  [6:0]   op_plru_set,
+  output reg  [15:0]  op_plru_low,
+  output reg  [7:0]   op_plru_high,
   output reg  [1:0]   op_sector,
   output reg  [31:0]  op_mask,
   output reg  [255:0] op_data,
@@ -146,7 +148,7 @@ module l2_pipe_ctrl (
   wire fill_candidate = fill_valid & fill_allowed;
   wire readout_candidate = readout_valid;
   wire replay_candidate = replay_valid;
-  wire new_candidate = req_valid & init_done & free_valid & (~new_response | (rsp_slots_used != RESPONSE_SLOTS));
+  wire new_candidate = req_valid & init_done & free_valid & (~new_response | ~rsp_slots_full);
 
   wire [1:0] new_bank = req_bank;
 
@@ -204,7 +206,9 @@ module l2_pipe_ctrl (
     end
   end
 
-  wire [6:0] grant_set = grant_fill ? fill_set : (grant_readout ? readout_line[10:4] : (grant_replay ? replay_line[10:4] : req_addr[17:11]));
+  // The replay grant is the latest, so it selects last. At most one grant is high.
+  wire [6:0] early_set = grant_fill ? fill_set : (grant_readout ? readout_line[10:4] : req_addr[17:11]);
+  wire [6:0] grant_set = grant_replay ? replay_line[10:4] : early_set;
 
   // The op fields fall back to the new request, so their wide selects wait only for the fill, readout and
   // replay grants and never for the request's own admission. With no op issued nothing reads them, and a
@@ -226,52 +230,61 @@ module l2_pipe_ctrl (
   end
 
   // The pseudo-LRU read is a 128-way select, so it gets its own copy of the set, placed beside the trees.
-  // The copy loads only when an op is issued, which keeps synthesis from merging it into op_line.
+  // The copy loads whenever any op is offered, which keeps the late grant out of its enable and keeps
+  // synthesis from merging it into op_line. With no op issued nothing reads it.
+  // The select itself comes predecoded, one-hot over the low four and the high three set bits, so that
+  // no set bit has to reach all 896 tree flops through one buffer tree.
+  wire offered = fill_valid | readout_valid | replay_valid | req_valid;
+
   always @(posedge clk) begin
-    if (grant_any) begin
+    if (offered) begin
       op_plru_set <= grant_set;
+      op_plru_low <= 16'd1 << grant_set[3:0];
+      op_plru_high <= 8'd1 << grant_set[6:4];
     end
   end
 
   // Response slots, reserved here and freed as each response leaves
-  // The T3 commit and slot reservation arrive late, so each is registered before its counter, and the
-  // count that we hand out adds the registered one back in. The tracker sees the same counts as before.
-  reg       commit_seen;
+  // The full flag is kept beside the count so that admission waits on one flop and not on a compare.
+  reg       rsp_slots_full;
   reg [5:0] commits_counted;
   wire [3:0] slots_kept = rsp_slots_used - {3'd0, rsp_sent};
   wire [3:0] slots_reserved = slots_kept + 4'd1;
+  wire       kept_full = slots_kept == RESPONSE_SLOTS;
+  wire       reserved_full = slots_kept == RESPONSE_SLOTS - 4'd1;
+  wire       reserve_response = grant_new & new_response;
 
   always @(posedge clk) begin
     if (rst) begin
       rsp_slots_used <= 4'd0;
-      commit_seen <= 1'b0;
+      rsp_slots_full <= 1'b0;
       commits_counted <= 6'd0;
       sent_count <= 6'd0;
     end else begin
-      rsp_slots_used <= (grant_new & new_response) ? slots_reserved : slots_kept;
-      commit_seen <= commit;
-      commits_counted <= commits_counted + {5'd0, commit_seen};
+      rsp_slots_used <= reserve_response ? slots_reserved : slots_kept;
+      rsp_slots_full <= reserve_response ? reserved_full : kept_full;
+      commits_counted <= commits_counted + {5'd0, commit};
       sent_count <= sent_count + {5'd0, rsp_sent};
     end
   end
 
-  assign commit_count = commits_counted + {5'd0, commit_seen};
+  // The commit arrives from registers loaded at the T3 edge, and the count that we hand out adds it back in.
+  // A victim chosen right behind a committing hit therefore sees that hit counted.
+  assign commit_count = commits_counted + {5'd0, commit};
 
   // Writeback slots, reserved at victim choice and freed as each writeback leaves
-  reg [2:0] reserve_seen;
+  // The reservation is registered at the T3 edge too and is counted in the free slots at once.
   reg [2:0] wb_reserved;
 
   always @(posedge clk) begin
     if (rst) begin
-      reserve_seen <= 3'd0;
       wb_reserved <= 3'd0;
     end else begin
-      reserve_seen <= wb_reserve;
-      wb_reserved <= wb_reserved + reserve_seen - {2'd0, wb_sent};
+      wb_reserved <= wb_reserved + wb_reserve - {2'd0, wb_sent};
     end
   end
 
-  assign wb_free = WRITEBACK_SLOTS - wb_reserved - reserve_seen;
+  assign wb_free = WRITEBACK_SLOTS - wb_reserved - wb_reserve;
 
   // Events
   always @(posedge clk) begin

@@ -2,7 +2,8 @@
 
 module l2_plru (
   input  wire       clk,
-  input  wire [6:0] read_set,
+  input  wire [15:0] read_low,
+  input  wire [7:0]  read_high,
   output wire [6:0] read_bits,
   input  wire       write_valid,
   input  wire [6:0] write_set,
@@ -27,6 +28,23 @@ module l2_plru (
     end
   endgenerate
 
-  assign read_bits = trees[7*read_set +: 7];
+  // One-hot read, low set bits within each group of 16 sets, then the group
+  reg [6:0] group_bits [0:7];
+  reg [6:0] selected;
+  integer group;
+  integer member;
+
+  always @(*) begin
+    selected = 7'd0;
+    for (group = 0; group < 8; group = group + 1) begin
+      group_bits[group] = 7'd0;
+      for (member = 0; member < 16; member = member + 1) begin
+        group_bits[group] = group_bits[group] | ({7{read_low[member]}} & trees[7*(16*group + member) +: 7]);
+      end
+      selected = selected | ({7{read_high[group]}} & group_bits[group]);
+    end
+  end
+
+  assign read_bits = selected;
 
 endmodule

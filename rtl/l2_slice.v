@@ -222,6 +222,8 @@ module l2_slice #(
   wire [7:0]   op_id;
   wire [32:0]  op_line;
   wire [6:0]   op_plru_set;
+  wire [15:0]  op_plru_low;
+  wire [7:0]   op_plru_high;
   wire [1:0]   op_sector;
   wire [31:0]  op_mask;
   wire [255:0] op_data;
@@ -294,6 +296,8 @@ module l2_slice #(
     .op_id(op_id),
     .op_line(op_line),
     .op_plru_set(op_plru_set),
+    .op_plru_low(op_plru_low),
+    .op_plru_high(op_plru_high),
     .op_sector(op_sector),
     .op_mask(op_mask),
     .op_data(op_data),
@@ -368,6 +372,8 @@ module l2_slice #(
     .op_id(op_id),
     .op_line(op_line),
     .op_plru_set(op_plru_set),
+    .op_plru_low(op_plru_low),
+    .op_plru_high(op_plru_high),
     .op_sector(op_sector),
     .op_mask(op_mask),
     .op_data(op_data),

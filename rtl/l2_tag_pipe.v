@@ -18,6 +18,8 @@ module l2_tag_pipe (
   input  wire [7:0]   op_id,
   input  wire [32:0]  op_line,
   input  wire [6:0]   op_plru_set,
+  input  wire [15:0]  op_plru_low,
+  input  wire [7:0]   op_plru_high,
   input  wire [1:0]   op_sector,
   input  wire [31:0]  op_mask,
   input  wire [255:0] op_data,
@@ -76,11 +78,11 @@ module l2_tag_pipe (
   output wire         fill_done_valid,
   output wire [3:0]   fill_done_entry,
 
-  // Slot accounting
+  // Slot accounting, registered at the T3 edge
   output wire         commit,
-  output wire [2:0]   wb_reserve,
+  output reg  [2:0]   wb_reserve,
 
-  // Events
+  // Events, registered one edge after the T3 edge
   output reg          event_read_hit,
   output reg          event_read_miss,
   output reg          event_write_hit,
@@ -188,7 +190,6 @@ module l2_tag_pipe (
   reg [7:0]  write_ways;
   reg [6:0]  write_set;
   reg [63:0] write_word;
-  reg        previous_valid;
   reg [63:0] previous_word;
 
   // Tag macros
@@ -219,7 +220,8 @@ module l2_tag_pipe (
 
   l2_plru plru (
     .clk(clk),
-    .read_set(op_plru_set),
+    .read_low(op_plru_low),
+    .read_high(op_plru_high),
     .read_bits(plru_read_bits),
     .write_valid(plru_write_valid),
     .write_set(plru_write_set),
@@ -253,13 +255,16 @@ module l2_tag_pipe (
   reg         t2_same_set_ahead;
   reg         t2_same_line_ahead;
   reg [7:0]   t2_elder_ways;
+  reg         t2_elder_line_hit;
 
   // Compares against the op ahead, which is at T3 now and writes the tags, the tree and the bypass registers
   // at the next edge. Doing them here leaves T3 only an AND with the registered valids.
-  wire [6:0] lookup_set = op_line[10:4];
-  wire       same_set_ahead = t2_line[10:4] == lookup_set;
-  wire       same_line_ahead = t2_line == op_line;
-  wire [7:0] elder_lookup = {8{write_valid & (write_set == lookup_set)}} & write_ways;
+  wire [6:0]  lookup_set = op_line[10:4];
+  wire [25:0] lookup_tag = {op_line[32:11], op_line[3:0]};
+  wire        same_set_ahead = t2_line[10:4] == lookup_set;
+  wire        same_line_ahead = t2_line == op_line;
+  wire [7:0]  elder_lookup = {8{write_valid & (write_set == lookup_set)}} & write_ways;
+  wire        elder_line_hit = write_word[ALLOCATED_BIT] & (write_word[25:0] == lookup_tag);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -292,6 +297,7 @@ module l2_tag_pipe (
     t2_same_set_ahead <= same_set_ahead;
     t2_same_line_ahead <= same_line_ahead;
     t2_elder_ways <= elder_lookup;
+    t2_elder_line_hit <= elder_line_hit;
   end
 
   // T3 op fields
@@ -307,9 +313,11 @@ module l2_tag_pipe (
 
   // Ways with the last two tag writes forwarded
   // A write registered at one edge lands in the macro at the next, and a read of that set at either edge
-  // returns the old word, so the two ops behind a tag write take it from these registers.
+  // returns the old word, so the two ops behind a tag write take it from these registers. The tag compare of
+  // a forwarded word is done apart from the macro's, which then goes straight into its own compare.
   wire [7:0]  newer_ways = {8{write_valid & t2_same_set_ahead}} & write_ways;
-  wire [7:0]  elder_ways = {8{previous_valid}} & t2_elder_ways;
+  wire [7:0]  elder_ways = t2_elder_ways;
+  wire        newer_line_hit = write_word[ALLOCATED_BIT] & (write_word[25:0] == t3_tag);
   wire [8*64-1:0] way_word;
   wire [7:0]  allocated;
   wire [7:0]  line_hit;
@@ -319,48 +327,52 @@ module l2_tag_pipe (
   wire [7:0]  way_hit;
   wire [7:0]  way_changes;
   wire [7:0]  way_presence;
-  wire [8*64-1:0] way_hit_word;
+  wire [8*24-1:0] way_hit_fields;
   wire [15:0] presence_bit = 16'd1 << t2_id[7:4];
   wire        kind_read = t2_kind == KIND_READ;
 
   generate
     for (way = 0; way < 8; way = way + 1) begin : compare
+      wire [63:0] read_word;
       wire [63:0] word;
       wire [3:0]  valid_bits;
       wire [3:0]  dirty_bits;
+      wire        read_line_hit;
 
-      assign word = newer_ways[way] ? write_word : (elder_ways[way] ? previous_word : tag_read_data[64*way +: 64]);
+      assign read_word = tag_read_data[64*way +: 64];
+      assign word = newer_ways[way] ? write_word : (elder_ways[way] ? previous_word : read_word);
       assign valid_bits = word[VALID_LSB +: 4];
       assign dirty_bits = word[DIRTY_LSB +: 4];
       assign way_word[64*way +: 64] = word;
       assign allocated[way] = word[ALLOCATED_BIT];
-      assign line_hit[way] = word[ALLOCATED_BIT] & (word[25:0] == t3_tag);
+      assign read_line_hit = read_word[ALLOCATED_BIT] & (read_word[25:0] == t3_tag);
+      assign line_hit[way] = newer_ways[way] ? newer_line_hit : (elder_ways[way] ? t2_elder_line_hit : read_line_hit);
       assign sector_valid[way] = |(valid_bits & sector_bit);
       assign dirty_sectors[4*way +: 4] = valid_bits & dirty_bits;
       assign fill_select[way] = t2_way == way;
       assign way_presence[way] = |word[PRESENCE_LSB +: 16];
 
-      // Hit outcome and tag write of this way, as if it hits
+      // Hit outcome and tag write fields of this way, as if it hits
       wire presence_set = |(word[PRESENCE_LSB +: 16] & presence_bit);
       wire sector_dirty = |(dirty_bits & sector_bit);
       wire sector_filled = |(valid_bits & sector_bit);
 
       assign way_hit[way] = line_hit[way] & (full_write | sector_valid[way]);
       assign way_changes[way] = kind_read ? ~presence_set : (~sector_dirty | (full_write & ~sector_filled));
-      assign way_hit_word[64*way +: 64] = kind_read ? (word | {14'd0, presence_bit, 34'd0}) : (full_write ? (word | {30'd0, sector_bit, sector_bit, 26'd0}) : (word | {30'd0, sector_bit, 30'd0}));
+      assign way_hit_fields[24*way +: 24] = word[49:26] | (kind_read ? {presence_bit, 8'd0} : (full_write ? {16'd0, sector_bit, sector_bit} : {16'd0, sector_bit, 4'd0}));
     end
   endgenerate
 
   // Blocking lines
   // An older entry, a victim or a writeback slot on this line parks the op. The op just ahead of us at T3 is not
   // yet in the T2 match, so we compare its line and its victim here.
-  reg        prev_entry_valid;
+  wire       prev_entry_valid;
   reg [3:0]  prev_entry;
-  reg        prev_victim_valid;
+  wire       prev_victim_valid;
   reg [25:0] prev_victim_tag;
   reg        prev_way_valid;
   reg [7:0]  prev_ways;
-  reg        prev_free;
+  wire       prev_free;
 
   wire [15:0] self = 16'd1 << t2_entry;
   wire [15:0] request_older = is_new ? 16'hffff : t2_older;
@@ -373,10 +385,13 @@ module l2_tag_pipe (
   wire        blocked = (|blocked_by) | (|t2_match_writeback) | prev_block;
 
   // Hit
+  // Only the line compare and the hit come from the macro words. Everything else in the outcome is ready
+  // earlier, and we write each outcome with those two last.
+  wire       request_clear = is_request & ~blocked;
   wire       line_present = |line_hit;
   wire       tag_hit = |way_hit;
-  wire       hit = is_request & ~blocked & tag_hit;
-  wire       hit_changes = is_request & ~blocked & (|(way_hit & way_changes));
+  wire       hit = request_clear & tag_hit;
+  wire       hit_changes = request_clear & (|(way_hit & way_changes));
   wire [2:0] hit_way = encode8(line_hit);
 
   // Victim choice
@@ -397,19 +412,19 @@ module l2_tag_pipe (
   // with an empty victim the fields are zero, or unused where only a victim with a line reads them.
   wire       victim_allocated = ~empty_found & ~no_way;
 
-  reg [63:0] hit_new_word;
+  reg [23:0] hit_fields;
   reg [63:0] fill_word;
   reg [63:0] victim_word;
   reg [3:0]  full_victim_dirty;
   integer    select;
 
   always @* begin
-    hit_new_word = 64'd0;
+    hit_fields = 24'd0;
     fill_word = 64'd0;
     victim_word = 64'd0;
     full_victim_dirty = 4'd0;
     for (select = 0; select < 8; select = select + 1) begin
-      hit_new_word = hit_new_word | ({64{line_hit[select]}} & way_hit_word[64*select +: 64]);
+      hit_fields = hit_fields | ({24{line_hit[select]}} & way_hit_fields[24*select +: 24]);
       fill_word = fill_word | ({64{fill_select[select]}} & way_word[64*select +: 64]);
       victim_word = victim_word | ({64{full_victim[select]}} & way_word[64*select +: 64]);
       full_victim_dirty = full_victim_dirty | ({4{full_victim[select]}} & dirty_sectors[4*select +: 4]);
@@ -435,22 +450,26 @@ module l2_tag_pipe (
 
   wire [2:0] need = count4(victim_dirty);
   wire       waiter_other = waiter_valid & ~(is_replay & (waiter_entry == t2_entry));
-  wire       line_miss = is_request & ~blocked & ~line_present;
   wire       victim_wants_slots = ~empty_found & (|(full_victim & slots_wanted));
   wire       victim_short = |(full_victim & slots_short);
-  wire       noslot = line_miss & ~no_way & victim_wants_slots & (victim_short | waiter_other);
+  wire       slot_refused = victim_wants_slots & (victim_short | waiter_other);
+  wire       allocate_ready = request_clear & ~no_way & ~slot_refused;
 
   // Outcome
-  wire       sector_miss = is_request & ~blocked & line_present & ~tag_hit;
-  wire       allocate = line_miss & ~no_way & ~noslot;
+  wire       line_miss = request_clear & ~line_present;
+  wire       noslot = request_clear & ~no_way & slot_refused & ~line_present;
+  wire       sector_miss = request_clear & ~tag_hit & line_present;
+  wire       allocate = allocate_ready & ~line_present;
   wire       miss = sector_miss | allocate;
-  wire       park = is_request & ~hit & ~miss;
+  // A hit implies the line, so whether the op parks does not wait for the sector valid bits
+  wire       park = is_request & ~(request_clear & (line_present | allocate_ready));
 
-  // Fill way, one-hot
-  // Only a miss reads it, and a touched way only on a hit or an allocation. In each of those cases the line
-  // compare alone says whether the hit way or the victim is meant.
+  // Fill ways, one-hot
+  // Only a miss reads them, and a touched way only on a hit or an allocation. In each of those cases the line
+  // compare alone says whether the hit way or the victim is meant. With no line present the hit way encodes
+  // to zero, so the victim's code is ORed into the tracker's copy.
   wire [7:0] fill_ways = line_hit | ({8{~line_present}} & victim_select);
-  wire [2:0] fill_way = encode8(fill_ways);
+  wire [2:0] fill_way = hit_way | ({3{~line_present}} & encode8(victim_select));
 
   // Bank command
   // The select comes from the T2 register alone, early enough for the clock gate of each bank's command
@@ -475,16 +494,14 @@ module l2_tag_pipe (
   always @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
-      previous_valid <= 1'b0;
     end else begin
       write_valid <= clear_active | is_fill | hit_changes | allocate;
-      previous_valid <= write_valid;
     end
   end
 
   // The word is chosen by the line compare alone. Allocation implies a line miss and a hit implies the line,
   // and in every other case write_valid stays low. A hit way's word already holds the allocation's tag and
-  // line bit, so the allocation word is ORed in rather than selected, which keeps the compare OR out.
+  // line bit, so only its valid, dirty and presence fields are selected and ORed into the allocation word.
   always @(posedge clk) begin
     if (clear_active) begin
       write_ways <= 8'hff;
@@ -497,7 +514,7 @@ module l2_tag_pipe (
     end else begin
       write_ways <= fill_ways;
       write_set <= t3_set;
-      write_word <= allocate_word | hit_new_word;
+      write_word <= allocate_word | {14'd0, hit_fields, 26'd0};
     end
     previous_word <= write_word;
   end
@@ -521,18 +538,63 @@ module l2_tag_pipe (
     end
   end
 
-  // The op just passed, for the next op's compare
+  // Outcome of the op just passed
+  // We keep the eight way compares and the early terms apart and combine them in the next cycle, which is
+  // early enough for the next op's compare, the commit count and the events.
+  reg [7:0] passed_hit_ways;
+  reg [7:0] passed_line_ways;
+  reg       passed_request;
+  reg       passed_clear;
+  reg       passed_response;
+  reg       passed_replay;
+  reg       passed_allocate_ready;
+  reg       passed_victim_allocated;
+  reg       passed_new_read;
+  reg       passed_new_write;
+  reg       passed_new_atomic;
+
   always @(posedge clk) begin
     if (rst) begin
-      prev_entry_valid <= 1'b0;
-      prev_victim_valid <= 1'b0;
-      prev_way_valid <= 1'b0;
-      prev_free <= 1'b0;
+      passed_request <= 1'b0;
+      passed_clear <= 1'b0;
+      passed_response <= 1'b0;
+      passed_replay <= 1'b0;
+      passed_allocate_ready <= 1'b0;
+      passed_new_read <= 1'b0;
+      passed_new_write <= 1'b0;
+      passed_new_atomic <= 1'b0;
     end else begin
-      prev_entry_valid <= park | miss;
-      prev_victim_valid <= allocate & victim_allocated;
+      passed_request <= is_request;
+      passed_clear <= request_clear;
+      passed_response <= request_clear & t2_response;
+      passed_replay <= is_replay & ~blocked;
+      passed_allocate_ready <= allocate_ready;
+      passed_new_read <= is_new & kind_read;
+      passed_new_write <= is_new & (t2_opcode == OPCODE_WRITE);
+      passed_new_atomic <= is_new & (t2_kind == KIND_ATOMIC);
+    end
+  end
+
+  always @(posedge clk) begin
+    passed_hit_ways <= way_hit;
+    passed_line_ways <= line_hit;
+    passed_victim_allocated <= victim_allocated;
+  end
+
+  wire passed_tag_hit = |passed_hit_ways;
+  wire passed_hit = passed_clear & passed_tag_hit;
+  wire passed_allocate = passed_allocate_ready & ~(|passed_line_ways);
+
+  assign prev_entry_valid = passed_request & ~passed_hit;
+  assign prev_victim_valid = passed_allocate & passed_victim_allocated;
+  assign prev_free = passed_replay & passed_tag_hit;
+
+  // The way taken by a miss excludes a victim of the next op, whose choice starts early, so it stays a flop
+  always @(posedge clk) begin
+    if (rst) begin
+      prev_way_valid <= 1'b0;
+    end else begin
       prev_way_valid <= miss;
-      prev_free <= is_replay & hit;
     end
   end
 
@@ -572,8 +634,20 @@ module l2_tag_pipe (
   assign fill_done_valid = is_fill;
   assign fill_done_entry = t2_entry;
 
-  assign commit = hit & t2_response;
-  assign wb_reserve = allocate ? need : 3'd0;
+  // Slot accounting
+  // The reservation feeds the free count that the replay choice reads early in the next cycle, so it stays a
+  // flop with the line compare last.
+  wire [2:0] reserve_need = allocate_ready ? need : 3'd0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      wb_reserve <= 3'd0;
+    end else begin
+      wb_reserve <= {3{~line_present}} & reserve_need;
+    end
+  end
+
+  assign commit = passed_response & passed_tag_hit;
 
   // Events, counted once for each accepted request
   always @(posedge clk) begin
@@ -585,12 +659,12 @@ module l2_tag_pipe (
       event_atomic <= 1'b0;
       event_eviction <= 1'b0;
     end else begin
-      event_read_hit <= is_new & kind_read & hit;
-      event_read_miss <= is_new & kind_read & ~hit;
-      event_write_hit <= is_new & (t2_opcode == OPCODE_WRITE) & hit;
-      event_write_miss <= is_new & (t2_opcode == OPCODE_WRITE) & ~hit;
-      event_atomic <= is_new & (t2_kind == KIND_ATOMIC);
-      event_eviction <= allocate & victim_allocated;
+      event_read_hit <= passed_new_read & passed_hit;
+      event_read_miss <= passed_new_read & ~passed_hit;
+      event_write_hit <= passed_new_write & passed_hit;
+      event_write_miss <= passed_new_write & ~passed_hit;
+      event_atomic <= passed_new_atomic;
+      event_eviction <= prev_victim_valid;
     end
   end
 

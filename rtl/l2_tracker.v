@@ -4,6 +4,8 @@
 // invalidation, and offer an entry back to arbitration for replay once everything it waits on is done.
 // Entries keep their age from allocation, so replays of one line leave in the order the requests were accepted.
 // Everything we offer to arbitration and to the ports comes from a register, one stage ahead of its taker.
+// The T3 outcome reaches an entry one edge after T3, and the lookup for A1 takes it from the outcome register
+// in the cycle between.
 
 module l2_tracker (
   input  wire          clk,
@@ -173,6 +175,7 @@ module l2_tracker (
   wire [16*8-1:0] way_reference;
   reg  [255:0] older;
   reg  [15:0]  replay_stage;
+  reg  [15:0]  readout_stage;
   reg  [15:0]  free_select;
 
   // Selections made this cycle
@@ -186,27 +189,99 @@ module l2_tracker (
   wire [15:0] inv_pick;
   wire        inv_load;
 
-  // A miss parked for want of a way retries once an entry has been freed after it parked. We note a free one
-  // edge late, and the tag pipeline lets the miss right behind a free retry at once.
-  reg entry_freed;
+  // Reset copy
+  // The core reset arrives through a long buffer chain, so the tracker resets from its own copy, one edge later
+  // than the units around it. The minimum reset width covers that edge, and those units ignore our offers while
+  // they are in reset. The copy is kept apart from any other unit's.
+  reg local_reset;
+
+  (* keep *)
+  always @(posedge clk) begin
+    local_reset <= rst;
+  end
+
+  // T3 outcome register
+  // The outcome arrives late in T3 and would fan out to every entry, so we register it once here and apply it
+  // at the next edge. Only the fields that depend on the tag compare pass through it. The request payload
+  // and the age row load at T3 from early signals.
+  reg  [15:0] outcome_select;
+  reg         outcome_valid;
+  wire        outcome_clk;
+  reg         outcome_new;
+  reg         outcome_park;
+  reg         outcome_miss;
+  reg  [15:0] outcome_blocked_by;
+  reg  [3:0]  outcome_wb_block;
+  reg         outcome_noway;
+  reg         outcome_noslot;
+  reg  [2:0]  outcome_need;
+  reg  [2:0]  outcome_fill_way;
+  reg         outcome_fetch;
+  reg         outcome_victim_valid;
+  reg         outcome_invalidate;
+  reg  [25:0] outcome_victim_tag;
+  reg  [15:0] outcome_presence;
+  reg  [3:0]  outcome_readouts;
+  reg  [5:0]  outcome_snapshot;
+  reg  [6:0]  outcome_set;
 
   always @(posedge clk) begin
-    if (rst) begin
-      entry_freed <= 1'b0;
+    if (local_reset) begin
+      outcome_select <= 16'd0;
+      outcome_valid <= 1'b0;
     end else begin
-      entry_freed <= update_valid & ~update_new & ~update_park & ~update_miss;
+      outcome_select <= update_valid ? (16'd1 << update_entry) : 16'd0;
+      outcome_valid <= update_valid;
     end
   end
 
+  l2_clock_gate outcome_gate (
+    .clk(clk),
+    .enable(update_valid),
+    .test_enable(scan_en),
+    .gated_clk(outcome_clk)
+  );
+
+  always @(posedge outcome_clk) begin
+    outcome_new <= update_new;
+    outcome_park <= update_park;
+    outcome_miss <= update_miss;
+    outcome_blocked_by <= update_blocked_by;
+    outcome_wb_block <= update_wb_block;
+    outcome_noway <= update_noway;
+    outcome_noslot <= update_noslot;
+    outcome_need <= update_need;
+    outcome_fill_way <= update_fill_way;
+    outcome_fetch <= update_fetch;
+    outcome_victim_valid <= update_victim_valid;
+    outcome_invalidate <= update_invalidate;
+    outcome_victim_tag <= update_victim_tag;
+    outcome_presence <= update_victim_presence;
+    outcome_readouts <= update_readouts;
+    outcome_snapshot <= commit_count;
+    outcome_set <= update_line[10:4];
+  end
+
+  // A miss parked for want of a way retries once an entry has been freed after it parked. The free shows here
+  // one edge after T3, and the tag pipeline lets the miss right behind a free retry at once.
+  wire entry_freed = outcome_valid & ~outcome_new & ~outcome_park & ~outcome_miss;
+
+  // Lookup terms of the outcome being applied
+  wire outcome_victim_match = outcome_victim_valid & ({outcome_victim_tag[25:4], outcome_set, outcome_victim_tag[3:0]} == lookup_line);
+  wire outcome_same_set = outcome_set == lookup_line[10:4];
+
   // The age row is written for every new request at T3, hit or not, to keep the late outcome out of it. A
-  // request that hits leaves its entry invalid, so its row and column are never read.
+  // request that hits leaves its entry invalid, so its row and column are never read. The entry of the
+  // outcome being applied counts as valid, which at worst marks a freed entry older.
   wire age_write = update_valid & update_new;
+  wire [15:0] age_older = valid | outcome_select;
 
   genvar index;
   generate
     for (index = 0; index < 16; index = index + 1) begin : entry
-      wire select_update = update_valid & (update_entry == index);
-      wire load_request = select_update & update_new;
+      wire load_request = update_valid & update_new & (update_entry == index);
+      wire apply = outcome_select[index];
+      wire apply_new = apply & outcome_new;
       wire request_clk;
       wire victim_clk;
 
@@ -222,7 +297,7 @@ module l2_tracker (
 
       l2_clock_gate victim_gate (
         .clk(clk),
-        .enable(select_update),
+        .enable(apply),
         .test_enable(scan_en),
         .gated_clk(victim_clk)
       );
@@ -253,10 +328,10 @@ module l2_tracker (
       reg [5:0]  snapshot_q;
 
       always @(posedge victim_clk) begin
-        fill_way_q <= update_fill_way;
-        victim_tag_q <= update_victim_tag;
-        presence_q <= update_victim_presence;
-        snapshot_q <= commit_count;
+        fill_way_q <= outcome_fill_way;
+        victim_tag_q <= outcome_victim_tag;
+        presence_q <= outcome_presence;
+        snapshot_q <= outcome_snapshot;
       end
 
       // Control state
@@ -273,14 +348,13 @@ module l2_tracker (
       reg [1:0]  fetch_q;
       reg [3:0]  readouts_q;
       reg [1:0]  inv_q;
-      reg        responses_clear_q;
+      reg        inv_ready_q;
 
       wire       responses_behind = (sent_count - snapshot_q) >= 6'd32;
-      wire       readout_staged = readout_valid & (readout_entry == index);
-      wire       readouts_done = (readouts_q == 4'd0) & ~readout_staged;
+      wire       readouts_done = (readouts_q == 4'd0) & ~readout_stage[index];
 
       always @(posedge clk) begin
-        if (rst) begin
+        if (local_reset) begin
           valid_q <= 1'b0;
           reserved_q <= 1'b0;
           issued_q <= 1'b0;
@@ -294,32 +368,32 @@ module l2_tracker (
           fetch_q <= FETCH_NONE;
           readouts_q <= 4'd0;
           inv_q <= INV_NONE;
-          responses_clear_q <= 1'b0;
+          inv_ready_q <= 1'b0;
         end else begin
           if (new_take && free_select[index]) begin
             reserved_q <= 1'b1;
-          end else if (load_request) begin
+          end else if (apply_new) begin
             reserved_q <= 1'b0;
           end
 
           if (replay_load && replay_pick[index]) begin
             issued_q <= 1'b1;
-          end else if (select_update) begin
+          end else if (apply) begin
             issued_q <= 1'b0;
           end
 
-          // The parking fields load whatever the outcome, so they wait only for the early parts of the T3
-          // decision. A miss or a freed entry never reads them. NOWAY and NOSLOT imply a park, and a fetch,
-          // readouts and a victim imply a miss, so none of them is gated by the outcome again.
-          if (select_update) begin
-            valid_q <= update_park | update_miss;
-            miss_q <= update_miss;
-            victim_valid_q <= update_victim_valid;
-            blocked_q <= update_blocked_by;
-            wb_block_q <= update_wb_block;
-            noway_q <= update_noway;
-            noslot_q <= update_noslot;
-            need_q <= update_need;
+          // The parking fields load whatever the outcome. A miss or a freed entry never reads them. NOWAY and
+          // NOSLOT imply a park, and a fetch, readouts and a victim imply a miss, so none of them is gated by
+          // the outcome again, and fetch, readout and invalidation states away from none imply a valid entry.
+          if (apply) begin
+            valid_q <= outcome_park | outcome_miss;
+            miss_q <= outcome_miss;
+            victim_valid_q <= outcome_victim_valid;
+            blocked_q <= outcome_blocked_by;
+            wb_block_q <= outcome_wb_block;
+            noway_q <= outcome_noway;
+            noslot_q <= outcome_noslot;
+            need_q <= outcome_need;
           end else begin
             blocked_q <= blocked_q & valid;
             wb_block_q <= wb_block_q & wb_slot_valid;
@@ -329,8 +403,8 @@ module l2_tracker (
           end
 
           // Memory read, then fill
-          if (select_update) begin
-            fetch_q <= update_fetch ? FETCH_ISSUE : FETCH_NONE;
+          if (apply) begin
+            fetch_q <= outcome_fetch ? FETCH_ISSUE : FETCH_NONE;
           end else if (mrd_load && mrd_pick[index]) begin
             fetch_q <= FETCH_WAIT;
           end else if (fill_done_valid && fill_done_entry == index) begin
@@ -338,15 +412,15 @@ module l2_tracker (
           end
 
           // Victim readouts, one sector bit cleared as it is staged
-          if (select_update) begin
-            readouts_q <= update_readouts;
+          if (apply) begin
+            readouts_q <= outcome_readouts;
           end else if (readout_load && readout_pick[index]) begin
             readouts_q <= readouts_q & ~readout_pick_sector;
           end
 
           // Invalidation
-          if (select_update) begin
-            inv_q <= update_invalidate ? INV_PENDING : INV_NONE;
+          if (apply) begin
+            inv_q <= outcome_invalidate ? INV_PENDING : INV_NONE;
           end else if (inv_load && inv_pick[index]) begin
             inv_q <= INV_STAGED;
           end else if (inv_done_valid && inv_done_entry == index) begin
@@ -354,28 +428,33 @@ module l2_tracker (
           end
 
           // The response counters wrap, so we keep the first time that every older response has left. The
-          // invalidation waits for this register rather than the compare, which costs it one cycle.
-          if (select_update) begin
-            responses_clear_q <= 1'b0;
+          // invalidation waits for this register rather than the compare, which costs it one cycle, and the
+          // register drops as the invalidation is staged.
+          if (apply) begin
+            inv_ready_q <= 1'b0;
+          end else if (inv_load && inv_pick[index]) begin
+            inv_ready_q <= 1'b0;
           end else if (inv_q == INV_PENDING && !responses_behind) begin
-            responses_clear_q <= 1'b1;
+            inv_ready_q <= 1'b1;
           end
         end
       end
 
       // Replay conditions
+      // A blocker that leaves is seen one cycle late through the registered masks, to keep the valid bits
+      // and the writeback slots out of the replay pick.
       wire slot_ok = ~noslot_q | ((~waiter_valid | (waiter_entry == index)) & (wb_free >= need_q));
-      wire parked_ready = ((blocked_q & valid) == 16'd0) & ((wb_block_q & wb_slot_valid) == 4'd0) & ~noway_q & slot_ok;
+      wire parked_ready = (blocked_q == 16'd0) & (wb_block_q == 4'd0) & ~noway_q & slot_ok;
       wire miss_ready = (fetch_q == FETCH_NONE) & readouts_done & (inv_q == INV_NONE);
 
       assign valid[index] = valid_q;
       assign reserved[index] = reserved_q;
       assign ready[index] = valid_q & ~issued_q & (miss_q ? miss_ready : parked_ready);
-      assign fetch_issue[index] = valid_q & (fetch_q == FETCH_ISSUE);
-      assign readout_wanted[index] = valid_q & (readouts_q != 4'd0);
-      assign inv_ready[index] = valid_q & (inv_q == INV_PENDING) & responses_clear_q;
-      assign fill_ready[index] = valid_q & miss_q & (fetch_q == FETCH_WAIT) & readouts_done & (inv_q == INV_NONE);
-      assign slot_parked[index] = valid_q & noslot_q;
+      assign fetch_issue[index] = fetch_q == FETCH_ISSUE;
+      assign readout_wanted[index] = readouts_q != 4'd0;
+      assign inv_ready[index] = inv_ready_q;
+      assign fill_ready[index] = miss_q & (fetch_q == FETCH_WAIT) & readouts_done & (inv_q == INV_NONE);
+      assign slot_parked[index] = apply ? outcome_noslot : (valid_q & noslot_q);
 
       assign entry_kind[3*index +: 3] = kind_q;
       assign entry_two_pass[index] = two_pass_q;
@@ -391,10 +470,13 @@ module l2_tracker (
       assign entry_readouts[4*index +: 4] = readouts_q;
 
       // Lookup for the op in A1, registered at T2
+      // The entry being applied is looked up in its new state. Its line is already loaded.
       wire same_set = line_q[10:4] == lookup_line[10:4];
-      assign match_request[index] = valid_q & (line_q == lookup_line);
-      assign match_victim[index] = valid_q & victim_valid_q & ({victim_tag_q[25:4], line_q[10:4], victim_tag_q[3:0]} == lookup_line);
-      assign way_reference[8*index +: 8] = (valid_q & miss_q & same_set) ? (8'd1 << fill_way_q) : 8'd0;
+      wire lookup_valid = apply ? (outcome_park | outcome_miss) : valid_q;
+      wire lookup_victim = valid_q & victim_valid_q & ({victim_tag_q[25:4], line_q[10:4], victim_tag_q[3:0]} == lookup_line);
+      assign match_request[index] = lookup_valid & (line_q == lookup_line);
+      assign match_victim[index] = apply ? outcome_victim_match : lookup_victim;
+      assign way_reference[8*index +: 8] = (~apply & valid_q & miss_q & same_set) ? (8'd1 << fill_way_q) : 8'd0;
     end
   endgenerate
 
@@ -402,7 +484,7 @@ module l2_tracker (
   integer referencing;
 
   always @* begin
-    reference_union = 8'd0;
+    reference_union = (outcome_valid & outcome_miss & outcome_same_set) ? (8'd1 << outcome_fill_way) : 8'd0;
     for (referencing = 0; referencing < 16; referencing = referencing + 1) begin
       reference_union = reference_union | way_reference[8*referencing +: 8];
     end
@@ -425,7 +507,7 @@ module l2_tracker (
     if (age_write) begin
       for (row = 0; row < 16; row = row + 1) begin
         if (row[3:0] == update_entry) begin
-          older[16*row +: 16] <= valid;
+          older[16*row +: 16] <= age_older;
         end else begin
           older[16*row + {28'd0, update_entry}] <= 1'b0;
         end
@@ -435,21 +517,20 @@ module l2_tracker (
 
   // Entry reservation
   // The free entry is chosen a cycle ahead. The one that A1 takes at this edge is left out, and an entry
-  // freed at T3 is offered one cycle later.
+  // freed at T3 is offered two cycles later. Both choices are ready before the late take selects one.
   wire [15:0] free_now = ~valid & ~reserved;
   wire [15:0] free_lowest = lowest16(free_now);
   wire [15:0] free_after_take = lowest16(free_now & ~free_select);
-  wire [15:0] free_next = new_take ? free_after_take : free_lowest;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       free_select <= 16'd0;
       free_valid <= 1'b0;
       free_entry <= 4'd0;
     end else begin
-      free_select <= free_next;
-      free_valid <= |free_next;
-      free_entry <= encode16(free_next);
+      free_select <= new_take ? free_after_take : free_lowest;
+      free_valid <= new_take ? |free_after_take : |free_lowest;
+      free_entry <= new_take ? encode16(free_after_take) : encode16(free_lowest);
     end
   end
 
@@ -458,7 +539,7 @@ module l2_tracker (
   assign replay_load = ~replay_valid | replay_take;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       replay_valid <= 1'b0;
     end else if (replay_load) begin
       replay_valid <= |replay_pick;
@@ -543,10 +624,12 @@ module l2_tracker (
   assign readout_load = ~readout_valid | readout_take;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       readout_valid <= 1'b0;
+      readout_stage <= 16'd0;
     end else if (readout_load) begin
       readout_valid <= |readout_pick;
+      readout_stage <= readout_pick;
     end
   end
 
@@ -563,7 +646,7 @@ module l2_tracker (
   // The fill buffer looks its head up in this registered copy. An entry's bit only falls when its own fill
   // passes T3, long after its single beat has left the buffer, so the copy is never stale in the unsafe way.
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       fill_allowed <= 16'd0;
     end else begin
       fill_allowed <= fill_ready;
@@ -592,7 +675,7 @@ module l2_tracker (
   assign mrd_load = ~mrd_valid | mrd_take;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       mrd_valid <= 1'b0;
     end else if (mrd_load) begin
       mrd_valid <= |mrd_pick;
@@ -625,7 +708,7 @@ module l2_tracker (
   assign inv_load = ~inv_valid | inv_take;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       inv_valid <= 1'b0;
     end else if (inv_load) begin
       inv_valid <= |inv_pick;
@@ -643,33 +726,45 @@ module l2_tracker (
   // Writeback slot waiter
   // When the waiter leaves, the oldest other miss parked for slots takes over at the same edge, so no younger
   // miss can take the slots freed in between. The entry at T3 is left out because its state changes there.
+  // The tag pipeline reads the waiter in the next T3, so it is not delayed like the entries. NOSLOT implies
+  // a park of a valid op, and it selects at the last step between the two early candidates.
   wire [15:0] update_bit = update_valid ? (16'd1 << update_entry) : 16'd0;
   wire [15:0] successor = oldest(slot_parked & ~update_bit, older);
+  wire        waiter_leaves = update_valid & waiter_valid & (update_entry == waiter_entry);
+  wire        waiter_kept = waiter_leaves ? |successor : waiter_valid;
+  wire [3:0]  waiter_kept_entry = waiter_leaves ? encode16(successor) : waiter_entry;
+  wire [3:0]  waiter_parked_entry = waiter_valid ? waiter_entry : update_entry;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       waiter_valid <= 1'b0;
       waiter_entry <= 4'd0;
-    end else if (update_valid && update_park && update_noslot && !waiter_valid) begin
-      waiter_valid <= 1'b1;
-      waiter_entry <= update_entry;
-    end else if (update_valid && waiter_valid && update_entry == waiter_entry && !(update_park && update_noslot)) begin
-      waiter_valid <= |successor;
-      waiter_entry <= encode16(successor);
+    end else begin
+      waiter_valid <= update_noslot | waiter_kept;
+      waiter_entry <= update_noslot ? waiter_parked_entry : waiter_kept_entry;
     end
   end
 
   // Status
-  // Valid entries counted by an adder tree rather than a chain
+  // Valid entries counted from a copy one cycle behind, by an adder tree rather than a chain
+  reg [15:0] status_valid;
   reg [15:0] pair_sums;
   reg [11:0] quad_sums;
   reg [7:0]  octet_sums;
   reg [4:0]  valid_count;
   integer    counted;
 
+  always @(posedge clk) begin
+    if (local_reset) begin
+      status_valid <= 16'd0;
+    end else begin
+      status_valid <= valid;
+    end
+  end
+
   always @* begin
     for (counted = 0; counted < 8; counted = counted + 1) begin
-      pair_sums[2*counted +: 2] = {1'b0, valid[2*counted]} + {1'b0, valid[2*counted + 1]};
+      pair_sums[2*counted +: 2] = {1'b0, status_valid[2*counted]} + {1'b0, status_valid[2*counted + 1]};
     end
     for (counted = 0; counted < 4; counted = counted + 1) begin
       quad_sums[3*counted +: 3] = {1'b0, pair_sums[4*counted +: 2]} + {1'b0, pair_sums[4*counted + 2 +: 2]};
@@ -681,7 +776,7 @@ module l2_tracker (
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       entries_used <= 5'd0;
     end else begin
       entries_used <= valid_count;
