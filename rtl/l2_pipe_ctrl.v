@@ -145,6 +145,7 @@ module l2_pipe_ctrl (
   wire       new_response = req_response;
 
   // Candidates
+  reg  rsp_slots_full;
   wire fill_candidate = fill_valid & fill_allowed;
   wire readout_candidate = readout_valid;
   wire replay_candidate = replay_valid;
@@ -246,7 +247,6 @@ module l2_pipe_ctrl (
 
   // Response slots, reserved here and freed as each response leaves
   // The full flag is kept beside the count so that admission waits on one flop and not on a compare.
-  reg       rsp_slots_full;
   reg [5:0] commits_counted;
   wire [3:0] slots_kept = rsp_slots_used - {3'd0, rsp_sent};
   wire [3:0] slots_reserved = slots_kept + 4'd1;

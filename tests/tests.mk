@@ -3,7 +3,8 @@
 VERIFICATION_OUT ?= $(CURDIR)/build/verif
 PYTHON_EXE ?= python3
 DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(CURDIR)/design.json"))["files"]))')
-SIMULATION_MODELS = $(CURDIR)/tests/models/fakeram7_256x256.v $(CURDIR)/tests/models/ICGx1_ASAP7_75t_R.v
+SIMULATION_MODELS = $(CURDIR)/tests/models/fakeram7_256x256.v $(CURDIR)/tests/models/ICGx1_ASAP7_75t_R.v \
+  $(CURDIR)/tests/models/ICGx5_ASAP7_75t_L.v
 
 .PHONY: reset-xcheck reset-xcheck-bad scan-netlist scan-sim
 
