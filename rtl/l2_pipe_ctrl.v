@@ -144,6 +144,16 @@ module l2_pipe_ctrl (
   wire       new_two_pass = req_two_pass;
   wire       new_response = req_response;
 
+  // Reset copy
+  // The core reset reaches this unit late through its buffer tree, so it resets from its own copy, one edge
+  // after the units around it. The minimum reset width covers that edge, and no op issued then is taken.
+  reg local_reset;
+
+  (* keep *)
+  always @(posedge clk) begin
+    local_reset <= rst;
+  end
+
   // Candidates
   reg  rsp_slots_full;
   wire fill_candidate = fill_valid & fill_allowed;
@@ -185,7 +195,7 @@ module l2_pipe_ctrl (
   wire [3:0] grant_bank_select = {4{grant_any}} & (4'd1 << grant_bank);
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       writeback_in_3 <= 4'd0;
       writeback_in_4 <= 4'd0;
       writeback_in_5 <= 4'd0;
@@ -200,7 +210,7 @@ module l2_pipe_ctrl (
 
   // A1 register
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       op_valid <= 1'b0;
     end else begin
       op_valid <= grant_any;
@@ -255,7 +265,7 @@ module l2_pipe_ctrl (
   wire       reserve_response = grant_new & new_response;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       rsp_slots_used <= 4'd0;
       rsp_slots_full <= 1'b0;
       commits_counted <= 6'd0;
@@ -277,7 +287,7 @@ module l2_pipe_ctrl (
   reg [2:0] wb_reserved;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       wb_reserved <= 3'd0;
     end else begin
       wb_reserved <= wb_reserved + wb_reserve - {2'd0, wb_sent};
@@ -288,7 +298,7 @@ module l2_pipe_ctrl (
 
   // Events
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       event_replay <= 1'b0;
       event_wait <= 1'b0;
     end else begin

@@ -735,14 +735,17 @@ module l2_tracker (
   wire [3:0]  waiter_kept_entry = waiter_leaves ? encode16(successor) : waiter_entry;
   wire [3:0]  waiter_parked_entry = waiter_valid ? waiter_entry : update_entry;
 
+  // The entry is read only with the valid bit, so it needs no reset and NOSLOT meets a single select.
   always @(posedge clk) begin
     if (local_reset) begin
       waiter_valid <= 1'b0;
-      waiter_entry <= 4'd0;
     end else begin
       waiter_valid <= update_noslot | waiter_kept;
-      waiter_entry <= update_noslot ? waiter_parked_entry : waiter_kept_entry;
     end
+  end
+
+  always @(posedge clk) begin
+    waiter_entry <= update_noslot ? waiter_parked_entry : waiter_kept_entry;
   end
 
   // Status
