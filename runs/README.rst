@@ -59,4 +59,26 @@ need stages that have not been run yet. The overflow is global placement's final
      - 17,349 (global placement)
      - 479.4 x 239.7
 
-Records: trial-1.rst, trial-2.rst, trial-3.rst, trial-4.rst.
+   * - trial-5
+     - 0b17945
+     - detailed placement
+     - -84
+     - -1.7
+     - not run
+     - 0.10
+     - not run
+     - 15,364 (synthesis)
+     - 480.3 x 240.0
+
+   * - trial-6
+     - 9f8a1ed
+     - detailed placement
+     - -123
+     - -5.7
+     - not run
+     - 0.10
+     - not run
+     - 15,326 (synthesis)
+     - 480.2 x 240.0
+
+Records: trial-1.rst to trial-6.rst.
