@@ -546,6 +546,33 @@ and 8 tag ``wclk``) hang on the same tree as the flops. A separate macro tree
 would need balancing of its own at each corner, while on one tree the macro
 pins are placed by a few leaf buffers.
 
+The tree is built in four steps (``flow/scripts/pre_cts.tcl`` and
+``post_cts.tcl``):
+
+1. Leaf cells. Every register takes its clock from a leaf cell that serves at
+   most 24 registers within 50 um: a copy of its clock gate (ICGx5) where the
+   clock is gated, or a BUFx6f where it runs free. The RTL has 73 clock gates,
+   some of which serve over 300 flops. Copied down to the leaves, gated and free
+   registers end at the same depth, and the tree builder sees only about 1,400
+   leaf cells instead of a gate tree with subtrees that it would balance against
+   the free registers with delay chains.
+2. Trunk. Two BUFx24 on free sites carry the clock from the pin to the middle of
+   the leaf cells, where the tree builder puts its root.
+3. Tree. The builder joins the leaf cells with BUFx24 to BUFx12f, 100 um apart
+   on the upper levels, and clusters of 12 within 30 um at the bottom.
+4. Macros and balancing. Each SRAM gets a buffer of its own beside its clock
+   pins, fed from the net above the nearest leaf cell, so its pins sit at the
+   depth of the flops around it. A few rounds then delay any branch that is
+   more than 40 ps ahead of the latest leaf cell.
+
+The first tree of the trial-4 netlist, built by the tree builder alone with
+the clock gates as sinks, gave 907 ps of insertion and 295 ps of skew. On the
+same netlist the construction above gave 516 ps and 41 ps at SS (54 ps at
+FF), with placement parasitics. The skew meets its limit, and the insertion
+delay does not: about 135 ps go to the trunk, 165 ps to three levels of the
+tree and 120 ps to the leaf level before balancing, and SLVT clock buffers
+would take only about 13% off. The insertion limit of 350 ps is open.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20

@@ -2,38 +2,27 @@
 
 set block [ord::get_db_block]
 
-# Leaf buffers of the core clock tree
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] || ![string match "clkbuf*" [$inst getName]] } {
-    continue
-  }
-  set output [$inst getFirstOutput]
-  if { $output == "NULL" || [$output getNet] == "NULL" } {
-    continue
-  }
-  set driven [llength [[$output getNet] getITerms]]
-  set leaf 1
-  foreach sink [[$output getNet] getITerms] {
-    if { [$sink isInputSignal] && [string match "clkbuf*" [[$sink getInst] getName]] } {
-      set leaf 0
+# Leaf cells of the core clock, from pre_cts.tcl
+proc clock_input { inst } {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if { $iterm != "NULL" } {
+      return $iterm
     }
   }
-  if { $leaf && $driven > 1 } {
-    lappend leaf_buffers $inst
-  }
+  return ""
 }
-puts "Leaf clock buffers: [llength $leaf_buffers]"
 
-# Ungated leaves of core_clk, traced up through buffers to the port
 proc clock_root { inst } {
   for { set depth 0 } { $depth < 40 } { incr depth } {
-    set input [$inst findITerm A]
-    if { $input == "NULL" } {
+    set input [clock_input $inst]
+    if { $input == "" } {
       return ""
     }
     set net [$input getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
     if { [llength [$net getBTerms]] > 0 } {
       return [[lindex [$net getBTerms] 0] getName]
     }
@@ -49,15 +38,22 @@ proc clock_root { inst } {
   }
   return ""
 }
-set leaf_buffers [lmap leaf $leaf_buffers {
-  if { [clock_root $leaf] == "core_clk" } { set leaf } else { continue }
-}]
-puts "Ungated core_clk leaf buffers: [llength $leaf_buffers]"
 
-# Each SRAM gets a buffer of its own in the channel at its clock pins, driven from the
-# net that feeds the nearest leaf buffer. Its pins then sit at the depth of the flops
-# around it, one buffer below the same branch.
-set macro_buffers 0
+set leaf_cells [lmap leaf [$block getInsts] {
+  if { ([string match "clock_leaf_*" [$leaf getName]] || [string match "ICG*" [[$leaf getMaster] getName]])
+       && [clock_root $leaf] == "core_clk" } {
+    set leaf
+  } else {
+    continue
+  }
+}]
+set leaf_buffers [lmap leaf $leaf_cells { if { [string match "clock_leaf_*" [$leaf getName]] } { set leaf } else { continue } }]
+puts "Core clock leaf cells: [llength $leaf_cells], of which buffers: [llength $leaf_buffers]"
+
+# Each SRAM gets a leaf buffer of its own in the channel at its clock pins, driven from
+# the net that feeds the nearest leaf buffer. Its pins then sit at the depth of the flops
+# around it, beside them on the same branch.
+set macro_clock_buffers {}
 foreach inst_name [lsort -unique [lmap pin $::macro_clock_pins { lindex $pin 0 }]] {
   set inst [$block findInst $inst_name]
   set pins [lmap pin $::macro_clock_pins {
@@ -85,8 +81,8 @@ foreach inst_name [lsort -unique [lmap pin $::macro_clock_pins { lindex $pin 0 }
     set buffer_x [expr { [$macro_box xMax] + $offset }]
   }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "macro_clkbuf_$macro_buffers"]
-  set net [odb::dbNet_create $block "macro_clk_$macro_buffers"]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "macro_clkbuf_[llength $macro_clock_buffers]"]
+  set net [odb::dbNet_create $block "macro_clk_[llength $macro_clock_buffers]"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer getFirstOutput] connect $net
@@ -95,10 +91,114 @@ foreach inst_name [lsort -unique [lmap pin $::macro_clock_pins { lindex $pin 0 }
   }
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
-  incr macro_buffers
+  lappend macro_clock_buffers $buffer
 }
-puts "Macro clock buffers: $macro_buffers"
+puts "Macro clock buffers: [llength $macro_clock_buffers]"
 global_connect
+
+# Leaf balancing
+# The tree builder leaves the leaf cell outputs about 140 ps apart at SS, mostly through
+# the length of its last nets and one late branch. Each round, the highest clock cell
+# whose leaf cells all switch more than CTS_BALANCE_WINDOW ahead of the latest leaf cell
+# (as it was before balancing) gets a delay buffer at its input. A delay buffer adds less
+# than the window, so no leaf cell ends later than the latest one did.
+proc latest_arrival { pin } {
+  set latest 0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set latest [expr { max($latest, [[$paths next] arrival]) }]
+  }
+  $paths finish
+  return $latest
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Clock cells above each leaf cell, nearest first
+set balanced_cells [concat $leaf_cells $macro_clock_buffers]
+set ancestors {}
+set subtree {}
+foreach leaf $balanced_cells {
+  set above {}
+  set cell [net_driver [[clock_input $leaf] getNet]]
+  while { $cell != "" && [clock_input $cell] != "" } {
+    lappend above $cell
+    set cell [net_driver [[clock_input $cell] getNet]]
+  }
+  dict set ancestors $leaf $above
+  dict lappend subtree $leaf $leaf
+  foreach cell $above {
+    if { ![dict exists $ancestors $cell] } {
+      dict set ancestors $cell [lrange $above [expr { [lsearch -exact $above $cell] + 1 }] end]
+    }
+    dict lappend subtree $cell $leaf
+  }
+}
+set depths [lmap cell [dict keys $subtree] { list $cell [llength [dict get $ancestors $cell]] }]
+set cells [lmap depth [lsort -integer -index 1 $depths] { lindex $depth 0 }]
+
+set window [expr { $::env(CTS_BALANCE_WINDOW) * 1e-12 }]
+set microns [$block getDbUnitsPerMicron]
+set reference ""
+set delay_buffers 0
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+for { set round 0 } { $round < $::env(CTS_BALANCE_ROUNDS) } { incr round } {
+  # Brings the timing graph up to date before its arrivals are read
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach leaf $balanced_cells {
+    set output [get_pins -quiet "[$leaf getName]/[[[$leaf getFirstOutput] getMTerm] getName]"]
+    if { $output == "" } {
+      error "no timing pin for leaf cell [$leaf getName]"
+    }
+    dict set arrivals $leaf [latest_arrival $output]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  if { $latest <= 0 } {
+    error "no clock arrival at the leaf cells"
+  }
+  if { $reference == "" } {
+    set reference $latest
+  }
+  set delayed {}
+  foreach cell $cells {
+    set cell_latest [tcl::mathfunc::max {*}[lmap leaf [dict get $subtree $cell] { dict get $arrivals $leaf }]]
+    if { $cell_latest >= $reference - $window } {
+      continue
+    }
+    set covered 0
+    foreach above [dict get $ancestors $cell] {
+      if { [dict exists $delayed $above] } {
+        set covered 1
+      }
+    }
+    if { !$covered } {
+      dict set delayed $cell 1
+    }
+  }
+  puts "Balancing round $round: latest leaf cell [format %.1f [expr { $latest * 1e12 }]] ps, [dict size $delayed] clock cells delayed"
+  if { [dict size $delayed] == 0 } {
+    break
+  }
+  foreach cell [dict keys $delayed] {
+    set input [clock_input $cell]
+    set location [lmap coordinate [$cell getLocation] { expr { double($coordinate) / $microns } }]
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) \
+      -load_pins [get_pins "[$cell getName]/[[$input getMTerm] getName]"] -location $location \
+      -buffer_name "clock_delay_$delay_buffers" -net_name "clock_delay_net_$delay_buffers"
+    incr delay_buffers
+  }
+  estimate_parasitics -placement
+}
+puts "Clock delay buffers: $delay_buffers"
 
 # Timing after the tree, against port budgets that follow it
 set ::clock_tree_built 1
