@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is a run of the flow through placement at 943 ps on the planned floorplan. WNS and TNS are the
-slow-corner setup figures of the placed database with ideal clocks; hold, global-route overflow and DRC
-need stages that have not been run yet. The overflow is global placement's final density overflow.
+Each trial row is a run of the flow through placement at 943 ps on the planned floorplan. WNS and TNS are the
+slow-corner setup figures of the placed database with ideal clocks, and the overflow is global placement's
+final density overflow.
 
 .. list-table::
    :header-rows: 1
@@ -81,4 +81,16 @@ need stages that have not been run yet. The overflow is global placement's final
      - 15,326 (synthesis)
      - 480.2 x 240.0
 
-Records: trial-1.rst to trial-6.rst.
+   * - tree-1
+     - a5ae6ce, flow d5327e8
+     - detailed route, stopped at 60% of its first iteration
+     - -244 (placed); -498 after the tree, not repaired
+     - not repaired
+     - 19,175 endpoints, -171 ps at FF, not repaired
+     - 0 (global route)
+     - 26,591 (detailed route, unfinished)
+     - 17,646 (after the tree)
+     - 479.4 x 239.8
+
+Records: trial-1.rst to trial-6.rst, tree-1.rst. Tree-1 took the trial-4 netlist past placement; its overflow
+is global route's, and its DRC count is the router's own at the point where it was stopped.
