@@ -132,7 +132,7 @@ the model runs in ``make -C model model``.
        assumption, the specification's limits set no macro power, and the plan
        says where the analysis is pessimistic.
      - first routed run: power/instances.tsv and the ir check
-     - open, the routed run is not built yet
+     - open, no routed run yet (runs/tree-1.rst stopped in detailed route)
    * - R12
      - At FF the clock lead at the macro pins shrinks to 12 to 18 ps, and each
        macro input is about 24 ps short of its 50 ps hold. Two delay cells on
@@ -143,7 +143,11 @@ the model runs in ``make -C model model``.
        the fan-out (about 1,300 nets). The clock lead is kept only as margin.
      - clock tree at FF: macro clock latency, min path to wd_in, hold-buffer
        share
-     - open, the clock tree is not built yet
+     - open. The delay cells are in the flow (3,834 nets on the trial-4
+       database, 1.6% of cell area, after repair design split some nets), and
+       the SRAM clock pins sit at flop depth (485 to 502 ps against flops at
+       476 to 516 ps at SS, runs/tree-1.rst). Hold at FF after repair has not
+       been measured.
    * - R13
      - Requests r0 to r3 to sector 0 of an uncached line were taken at edges 0
        to 3, with r2 a full write and r3 a read. r0 missed, r1 and r2 were
