@@ -235,7 +235,24 @@ module l2_data_bank #(
   wire [255:0] read_source;
 
   assign access_merges = access_valid & ((access_kind == KIND_RMW_WRITE) | (access_kind == KIND_ATOMIC));
-  assign macro_sector = macro_read_data[256*access_way[2:1] +: 256];
+  // Macro select, one-hot, with a copy for each quarter of the sector so that no select bit drives all
+  // 256 bits through one buffer tree
+  genvar quarter;
+  generate
+    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : sector_quarter
+      reg [3:0] macro_select;
+
+      (* keep *)
+      always @(posedge clk) begin
+        macro_select <= 4'd1 << command_way[2:1];
+      end
+
+      assign macro_sector[64*quarter +: 64] = ({64{macro_select[0]}} & macro_read_data[64*quarter +: 64])
+                                            | ({64{macro_select[1]}} & macro_read_data[256 + 64*quarter +: 64])
+                                            | ({64{macro_select[2]}} & macro_read_data[512 + 64*quarter +: 64])
+                                            | ({64{macro_select[3]}} & macro_read_data[768 + 64*quarter +: 64]);
+    end
+  endgenerate
   assign read_source = access_forward ? result_sector : macro_sector;
 
   l2_clock_gate u_read_gate (
