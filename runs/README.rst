@@ -81,6 +81,17 @@ final density overflow.
      - 15,326 (synthesis)
      - 480.2 x 240.0
 
+   * - trial-7
+     - e4d2d5c
+     - detailed placement
+     - -94
+     - -2.9
+     - not run
+     - 0.10
+     - not run
+     - 15,093 (synthesis)
+     - 479.3 x 239.8
+
    * - tree-1
      - a5ae6ce, flow d5327e8
      - detailed route, stopped at 60% of its first iteration
@@ -92,5 +103,5 @@ final density overflow.
      - 17,646 (after the tree)
      - 479.4 x 239.8
 
-Records: trial-1.rst to trial-6.rst, tree-1.rst. Tree-1 took the trial-4 netlist past placement; its overflow
+Records: trial-1.rst to trial-7.rst, tree-1.rst. Tree-1 took the trial-4 netlist past placement; its overflow
 is global route's, and its DRC count is the router's own at the point where it was stopped.
