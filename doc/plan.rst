@@ -571,7 +571,11 @@ same netlist the construction above gave 516 ps and 41 ps at SS (54 ps at
 FF), with placement parasitics. The skew meets its limit, and the insertion
 delay does not: about 135 ps go to the trunk, 165 ps to three levels of the
 tree and 120 ps to the leaf level before balancing, and SLVT clock buffers
-would take only about 13% off. The insertion limit of 350 ps is open.
+would take only about 13% off. The insertion limit of 350 ps is open. On the
+trial-5 netlist, after setup and hold repair and the legalization of 7,575 hold
+buffers, the flops spread from 466 to 602 ps at SS (136 ps of skew), while the
+balancing step had judged the leaf cells at 464 ps, so the spread below the
+leaf cells needs its own measure (runs/tree-2.rst).
 
 .. list-table::
    :header-rows: 1

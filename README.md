@@ -13,19 +13,19 @@ sign-off run are still to do.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and shift | slack >= 0 | placed WNS -84 ps, TNS -1.7 ns (func, ideal clocks); the trial aim is -47 ps | trial-5 (0b17945) |
-| hold, both modes and at FF | slack >= 0 | not met: repair after the tree not finished on any run | trial-5-cts |
-| clock skew over flops and macro clock pins | 80 ps | 41 ps at SS, 54 ps at FF (placement parasitics) | clock construction on trial-4 |
-| insertion delay | 350 ps | 516 ps at SS, not met | clock construction on trial-4 |
-| hold buffers | under 10% of cell area | 1.6% (macro input delay cells only, before hold repair) | trial-4 first tree |
+| setup at SS, func and shift | slack >= 0 | placed WNS -84 ps at best, TNS -1.7 ns (ideal clocks; aim -47 ps); -23.5 ps after the tree and repair (placement parasitics) | trial-5 (0b17945), tree-2 |
+| hold, both modes and at FF | slack >= 0 | met in func at FF after repair with scan_en free, +5 ps margin (placement parasitics, not signed off) | tree-2 |
+| clock skew over flops and macro clock pins | 80 ps | 136 ps at SS, 147 ps at FF after repair; 41 ps before repair on trial-4 | tree-2, tree-1 |
+| insertion delay | 350 ps | 602 ps at SS, not met | tree-2 |
+| hold buffers | under 10% of cell area | 4.58% (7,575 repair buffers and 3,461 macro input delay cells) | tree-2 |
 | SLVT cells | at most 25% | 0% (LVT and RVT only) | trial-5 |
 | static IR drop per rail | 3% | not run | |
-| read hit latency | at most 7 cycles | 7 (`FIGURE hit_latency_cycles`) | bench workload, a72dd4d |
-| hit throughput | 32 B per cycle | 32 (`FIGURE hit_bytes_per_cycle`) | bench workload, a72dd4d |
-| utilization at freeze | 54% | 54.0% of a 480.2 x 240.0 um core at floorplan (not frozen) | trial-6 |
-| standard cells | about 50,000 | 100,644 at ATOMIC_LANES = 4 (106,161 at 8) | trial-6, trial-2 |
+| read hit latency | at most 7 cycles | 7 (`FIGURE hit_latency_cycles`) | bench workload, e4d2d5c |
+| hit throughput | 32 B per cycle | 32 (`FIGURE hit_bytes_per_cycle`) | bench workload, e4d2d5c |
+| utilization at freeze | 54% | 54.0% at floorplan, 56.4% after the tree, of a 480.3 x 240.0 um core (not frozen) | trial-5, tree-2 |
+| standard cells | about 50,000 | 96,736 at ATOMIC_LANES = 4 (106,161 at 8) | trial-7, trial-2 |
 | macro area | at least 46,935 um2 | 46,935 um2 | trial-3 |
-| bench, coverage and mutants | all runs pass, 90% lines and branches, 85% and 70% caught | 11 runs pass, 100% lines and branches, 30 of 30 and 20 of 20 caught | signoff --only lock,design,bench,coverage,mutants, a72dd4d |
+| bench, coverage and mutants | all runs pass, 90% lines and branches, 85% and 70% caught | 11 runs pass, 100% lines and branches, 30 of 30 and 20 of 20 caught | signoff --only lock,design,bench,coverage,mutants, e4d2d5c |
 | constraints before routing | signoff --early | lock, placement, exceptions, constrained, sdc pass | trial-2 database, 7b00410 |
 
 ## Test command
@@ -82,12 +82,12 @@ stitched chains, all of whose floorplan and scan checks pass.
 
 Open:
 
-- Placed setup timing at 943 ps is -84 ps at best (trial-5) and -123 ps in trial-6, against the aim of -47 ps
-  before the clock tree. Between runs of nearly the same netlist one path moves by 40 to 60 ps. Request admission
-  into the tracker's free list and the bank's old-word select need structural fixes (runs/trial-6.rst).
-- The clock tree meets skew (41 ps at SS on trial-4 with placement parasitics) but not insertion (516 ps against
-  350 ps). Timing and hold repair after the tree have not finished on any run, so no post-tree slack or hold
-  figure exists.
+- Placed setup timing at 943 ps is -84 ps at best (trial-5), -123 and -94 ps in trials 6 and 7, against the aim
+  of -47 ps before the clock tree. Between runs of nearly the same netlist one path moves by 40 to 60 ps. The T3
+  outcome into the tracker (slot waiter, outcome fields), request admission and the bank lanes take turns as the
+  worst group (runs/trial-7.rst). After the tree and repair, trial-5 reaches -23.5 ps (runs/tree-2.rst).
+- The clock tree misses both limits after repair: 136 ps of skew and 602 ps of insertion at SS (tree-2). Before
+  repair, on trial-4, the same construction gave 41 ps and 516 ps (tree-1).
 - Routing, GDS, power and IR analysis and the whole sign-off run have not been done. A routing run of the
   trial-4 netlist with the first tree reached global route with no overflow (41 minutes) and was stopped in
   detailed routing. signoff/pending does not exist yet, because no whole run has listed the misses.
