@@ -743,9 +743,8 @@ settle within one core cycle.
 Status
 ======
 
-The figures below come from the runs named with them. Trial-2 was placed at 8
-lanes, from the merge of the timing restructure (commit e2775b6), before the
-lane count was set to 4. No 4-lane placement is reported here.
+The figures below come from the runs named with them (records in ``runs/``).
+Parasitics after placement and after the tree are estimates from placement.
 
 .. list-table::
    :header-rows: 1
@@ -758,44 +757,47 @@ lane count was set to 4. No 4-lane placement is reported here.
    * - Standard cells
      - about 50,000
      - synthesis
-     - 106,161 at 8 lanes (trial-2), 101,745 at 4 lanes
+     - 106,161 at 8 lanes (trial-2), 96,736 at 4 lanes (trial-7)
    * - ``ATOMIC_LANES``
      - 4 to 8
      - synthesis
      - 4 (commit 0833155)
    * - Cell area
      - 9,000 |um2| planned
-     - placement
-     - 15,647 |um2| after scan replacement, 17,156 |um2| after placement
-       repair (trial-2)
+     - synthesis, clock tree
+     - 15,093 |um2| after synthesis (trial-7), 17,584 |um2| after the tree
+       and repair (tree-2)
    * - Utilization and outline
      - 54%, 2:1
-     - placement
-     - 55.3%, core 481.5 x 240.8 um (trial-2)
+     - floorplan, clock tree
+     - 54.0% at floorplan and 56.4% after the tree, core 480.3 x 240.0 um
+       (trial-5, tree-2)
    * - Floorplan and scan checks
      - all pass
      - placement
-     - all pass, 17 chains hold 20,566 scan flops (trial-2)
+     - all pass (CI on every landing); 17 chains of 1,291 to 1,292 flops and
+       one of 96 shift correctly in the trial-4 netlist
    * - Worst setup slack at SS
      - -47 ps at first placement
-     - placement
-     - not yet recorded for trial-2
+     - placement, clock tree
+     - -84 ps placed at best (trial-5, -94 ps in trial-7); -23.5 ps after
+       the tree and repair (tree-2)
    * - Insertion delay
      - 350 ps
      - clock tree
-     - not run
+     - 602 ps (tree-2)
    * - Skew over flops and macro clock pins
      - 80 ps
      - clock tree
-     - not run
+     - 136 ps at SS, 147 ps at FF (tree-2)
    * - Hold-buffer share
      - under 10% of cell area
      - clock tree
-     - not run
+     - 4.6% (tree-2)
    * - SLVT share
      - at most 25% of cells
      - routing
-     - not run
+     - 0% so far (LVT and RVT only)
    * - Static IR drop
      - 3% per rail
      - routing
@@ -803,22 +805,14 @@ lane count was set to 4. No 4-lane placement is reported here.
    * - Read hit latency
      - 7 cycles
      - testbench
-     - 7 (commit 8cabcf1)
+     - 7 (commit e4d2d5c)
    * - Hit throughput
      - 32 bytes per cycle
      - testbench
-     - 32 (commit 8cabcf1)
+     - 32 (commit e4d2d5c)
 
-``signoff run --only lock,design,bench,mutants`` passes at commit 8cabcf1. All
-11 testbench runs pass (workload, random with seeds 1 to 3, atomics, evict,
-reset_core, reset_ring, review1, review2, registers). The mutant check caught
-29 of 30 mutants of the whole design and 18 of 20 of the control units. The
-three survivors are open: a bit of the tracker's count in STATUS, the condition
-of the slot-waiter hand-off and one write enable of the pseudo-LRU tree. A
-coverage run of the testbench outside the sign-off configuration gave 100% of
-lines and 99.7% of branches. ``make -C model model`` passes, with each of its
-four runs under five minutes.
-
-The clock tree, routing, power and IR analysis and a full sign-off run have not
-been run yet. Timing figures that involve the macros will rest on their
-typical-only models and are estimates.
+``signoff run --only lock,design,bench,coverage,mutants`` passes at commit
+e4d2d5c: all 11 testbench runs, 100% of lines and branches, and the mutant
+bars. ``make -C model model`` passes, with each of its four runs under five
+minutes. Routing, GDS, power and drop analysis and the whole sign-off run have
+not been done, and RTL freeze is not declared.
