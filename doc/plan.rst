@@ -816,3 +816,5 @@ e4d2d5c: all 11 testbench runs, 100% of lines and branches, and the mutant
 bars. ``make -C model model`` passes, with each of its four runs under five
 minutes. Routing, GDS, power and drop analysis and the whole sign-off run have
 not been done, and RTL freeze is not declared.
+Timing figures that involve the macros rest on their typical-only models and
+are estimates.
