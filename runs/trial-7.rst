@@ -55,3 +55,7 @@ between the T3 outcome into the tracker, request admission and the bank lanes. T
 (tag compare, victim choice, slot check) is the common cone of the first group, and the next RTL step is to
 take the slot check and the outcome fields that the tracker needs out of it, for example by computing them for
 every way beside the compare and selecting with the one-hot hit. The placed WNS is outside the 47 ps aim.
+
+``make scan-sim`` on this placed netlist shifted a pattern through all 17 chains without a mismatch: chains 0
+to 15 hold 1,370 to 1,371 flops on ``core_clk`` and chain 16 holds 96 on ``ring_clk``, 22,031 scan flops in
+all, the netlist's whole count.
