@@ -146,8 +146,10 @@ the model runs in ``make -C model model``.
      - open. The delay cells are in the flow (3,834 nets on the trial-4
        database, 1.6% of cell area, after repair design split some nets), and
        the SRAM clock pins sit at flop depth (485 to 502 ps against flops at
-       476 to 516 ps at SS, runs/tree-1.rst). Hold at FF after repair has not
-       been measured.
+       476 to 516 ps at SS, runs/tree-1.rst). On the trial-5 netlist hold at
+       FF was met after repair with 3,746 delay cells and 7,575 repair buffers,
+       4.6% of cell area (runs/tree-2.rst, placement parasitics). Open until a
+       routed run confirms it.
    * - R13
      - Requests r0 to r3 to sector 0 of an uncached line were taken at edges 0
        to 3, with r2 a full write and r3 a read. r0 missed, r1 and r2 were
