@@ -55,3 +55,20 @@ at 464 ps, while the latest flops are at 602 ps behind the bank 3 command gate c
 below the leaf cells or in the legalization after 7,575 hold buffers (15.5 um of largest move). That was not
 traced in this run. Both insertion and skew miss their limits, and every figure here still rests on placement
 parasitics.
+
+Global route
+------------
+
+Global route of this database (without the stage's incremental repair) finished with no overflow on any
+layer, in 24 minutes of which 4.6 were routing (tree-1 needed 41 minutes of routing with 30 extra
+iterations). Wire length was 1.73 m. Timing with global-route parasitics, both corners in one session:
+
+.. code-block:: text
+
+   wns max -69.62    tns max -6504.76
+   worst slack min -10.64    tns min -350.98
+   data_bank[0].data_bank/atomic_lane[0].lane_old[12]/D           -69.62  (bank old-word select)
+   resp_port.ring_entry[2].u_entry_gate.gate_leaf_9/ENA          -52.97  (response buffer gate enables)
+   tracker.entry[8].data_q[41]/SI (hold)                           -10.64  (scan shift path)
+
+Usage was 31% on M3 at most and 7.8% on M7. Detailed routing was not started.
