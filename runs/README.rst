@@ -103,5 +103,17 @@ final density overflow.
      - 17,646 (after the tree)
      - 479.4 x 239.8
 
-Records: trial-1.rst to trial-7.rst, tree-1.rst. Tree-1 took the trial-4 netlist past placement; its overflow
-is global route's, and its DRC count is the router's own at the point where it was stopped.
+   * - tree-2
+     - 0b17945, flow c94e71e
+     - global route
+     - -23.5 after the tree; -70 at global route
+     - -0.14 after the tree; -6.5 at global route
+     - met after the tree (+5 ps margin, 7,575 buffers); -11 ps at global route
+     - 0 (global route)
+     - not run
+     - 17,584 (after the tree)
+     - 480.3 x 240.0
+
+Records: trial-1.rst to trial-7.rst, tree-1.rst, tree-2.rst. The tree runs took a trial netlist past
+placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
+was stopped.

@@ -88,9 +88,10 @@ Open:
   worst group (runs/trial-7.rst). After the tree and repair, trial-5 reaches -23.5 ps (runs/tree-2.rst).
 - The clock tree misses both limits after repair: 136 ps of skew and 602 ps of insertion at SS (tree-2). Before
   repair, on trial-4, the same construction gave 41 ps and 516 ps (tree-1).
-- Routing, GDS, power and IR analysis and the whole sign-off run have not been done. A routing run of the
-  trial-4 netlist with the first tree reached global route with no overflow (41 minutes) and was stopped in
-  detailed routing. signoff/pending does not exist yet, because no whole run has listed the misses.
+- Routing, GDS, power and IR analysis and the whole sign-off run have not been done. The trial-5 netlist with
+  the new tree routes globally with no overflow (-70 ps setup and -11 ps hold at global route, tree-2); a
+  detailed route of the trial-4 netlist was stopped. signoff/pending does not exist yet, because no whole run
+  has listed the misses.
 - The cell count is about twice the plan's estimate of 50,000, so `ATOMIC_LANES` is at its floor of 4.
 - The tag and data macros have only typical timing views, so every macro figure is an estimate (10% derate).
 - CI takes about 45 minutes, over the 20 minutes aimed at, most of it in global placement.
