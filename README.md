@@ -36,7 +36,7 @@ This is what `.ci/run` calls. It runs the four-state reset check (`make reset-xc
 which must fail) and `signoff run signoff/l2_slice.toml --only lock,design,bench,coverage,mutants` beside the
 flow through placement (`make place`), then `flow/scripts/check_placed.tcl` on the placed database and on a
 damaged copy that it must reject (`make check-placed-bad`), and `signoff run --early` on the placed database.
-A run on a clean clone took 43 minutes on 15 cores before coverage and the reset check were added.
+A run of `.ci/run` on a clean clone of eba46c7 with an empty HOME passed in 52 minutes on 15 cores.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` (databases under
 `build/flow/`); `make check-clock DB=...` and `check-clock-bad` (skew over flops and macro clock pins, insertion,
@@ -94,5 +94,5 @@ Open:
   has listed the misses.
 - The cell count is about twice the plan's estimate of 50,000, so `ATOMIC_LANES` is at its floor of 4.
 - The tag and data macros have only typical timing views, so every macro figure is an estimate (10% derate).
-- CI takes about 45 minutes, over the 20 minutes aimed at, most of it in global placement.
+- CI takes about 52 minutes, over the 20 minutes aimed at, most of it in synthesis and global placement.
 - RTL freeze is not declared.
