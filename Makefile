@@ -38,7 +38,7 @@ check-clock:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
 	  CHECK_DB=$(abspath $(DB))
 
-# The same check must fail with a data macro clocked past the tree
+# The same check must fail with a data macro clocked past the tree and a leaf gate cut off
 check-clock-bad:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/break_clock.tcl RUN_LOG_NAME_STEM=break_clock \
 	  CHECK_DB=$(abspath $(DB)) BROKEN_DB=$(FLOW_WORK)/check/clock_broken.odb
@@ -46,6 +46,7 @@ check-clock-bad:
 	  CHECK_DB=$(FLOW_WORK)/check/clock_broken.odb
 	grep -q "FAIL skew_core_clk_slow: .* at data_bank.0.[^ ]*/clk to " $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
 	grep -q "FAIL skew_core_clk_fast: .* at data_bank.0.[^ ]*/clk to " $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
+	grep -q "FAIL sinks: .* unclocked" $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
 
 # Run record: slow-corner timing and a picture of the placed design
 place-timing: place

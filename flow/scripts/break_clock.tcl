@@ -1,5 +1,5 @@
 # A database after the tree with the data macro nearest the clock pin clocked from it
-# over one unbuffered wire, past the tree
+# over one unbuffered wire, past the tree, and one leaf clock gate cut off
 
 if {[info exists ::env(CHECK_DB)]} {
   read_db $::env(CHECK_DB)
@@ -36,6 +36,15 @@ set pin [$nearest findITerm clk]
 $pin disconnect
 $pin connect $wire
 puts "[$nearest getName]/clk moved to net bypass"
+
+# One leaf clock gate left without its clock, which stops the registers behind it
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]] && [string match "*_leaf_*" [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    puts "[$inst getName]/CLK disconnected"
+    break
+  }
+}
 
 file mkdir [file dirname $::env(BROKEN_DB)]
 write_db $::env(BROKEN_DB)

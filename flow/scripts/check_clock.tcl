@@ -32,9 +32,11 @@ if {[file exists $spef]} {
   }
   set parasitics "extracted from [file tail $spef]"
 } else {
+  # Clock nets are routed on M5 to M7, as the flow assumes from the tree onwards
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires as M5"
 }
 sta::worst_slack_cmd max
 
@@ -154,6 +156,19 @@ foreach pin $macro_pins {
     } else {
       lappend missing "[get_full_name $pin] at $corner"
     }
+  }
+}
+# Registers that no clock reaches, such as those behind a clock gate whose own clock pin is open
+set clocked [dict create]
+foreach clock {core_clk ring_clk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    lappend missing "[get_full_name $pin] unclocked"
   }
 }
 set flops [expr {[info exists flop_latency(core_clk,slow)] ? [llength $flop_latency(core_clk,slow)] : 0}]

@@ -2,6 +2,9 @@
 
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] clock_orphans.tcl]
+connect_orphan_clock_pins $block
+
 # Leaf cells of the core clock, from pre_cts.tcl
 proc clock_input { inst } {
   foreach name {CLK A} {
