@@ -72,3 +72,27 @@ iterations). Wire length was 1.73 m. Timing with global-route parasitics, both c
    tracker.entry[8].data_q[41]/SI (hold)                           -10.64  (scan shift path)
 
 Usage was 31% on M3 at most and 7.8% on M7. Detailed routing was not started.
+
+Logic checks and the clock figures again
+----------------------------------------
+
+``signoff run --only size,equiv,rtl,structure,crossings`` on the global-route database (commit 2d14e5a)
+found five leaf copies of clock gates whose clock pin the tree builder had left open, so 102 registers
+behind them had no clock (equiv: "102 of 21966 registers' clocks and edges differ"; structure: 5 undriven
+pins; crossings: 102 registers whose clock pin takes no clock). All five were connected before
+``clock_tree_synthesis`` (1,388 sinks on the core tree). The clock check had not seen them, because it
+only listed registers that a clock reaches. It now fails on any unclocked register, and the clock stage
+joins such a pin to the clock net of its nearest sibling copy (commit b8f7729).
+
+The check also estimated clock wires with the platform's 51 ohm/um, while the flow builds and routes the
+tree on M5 to M7 (19 ohm/um). Measured again with clock wires as M5, as the clock stage itself assumes:
+
+.. code-block:: text
+
+   FAIL sinks: ... 102 sinks without a propagated clock
+   PASS skew_core_clk_slow: 38.8 ps over 21800 sinks, 394.9 ps at tracker.entry[8].data_q[237] to 433.7 ps at tag_way[3] wclk
+   PASS skew_core_clk_fast: 53.1 ps over 21800 sinks
+   FAIL insertion_delay: core_clk 433.7 ps, ring_clk 117.0 ps at slow, limit 350 ps
+
+So the skew of this tree is within its limit on that estimate, and the 136 ps above came from the wire
+estimate. Insertion stays 84 ps over.
