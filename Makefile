@@ -48,6 +48,13 @@ check-clock-bad:
 	grep -q "FAIL skew_core_clk_fast: .* at data_bank.0.[^ ]*/clk to " $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
 	grep -q "FAIL sinks: .* unclocked" $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
 
+# Timing ECO on the routed database, then the stock final report and GDS on its result
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/l2_slice/eco
+.PHONY: eco
+eco: route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Run record: slow-corner timing and a picture of the placed design
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=place_timing
