@@ -92,6 +92,17 @@ final density overflow.
      - 15,093 (synthesis)
      - 479.3 x 239.8
 
+   * - trial-8
+     - cd72d9c (branch int8)
+     - detailed placement
+     - -117
+     - -16.0
+     - not run
+     - 0.10
+     - not run
+     - 15,089 (synthesis)
+     - 479.3 x 239.8
+
    * - tree-1
      - a5ae6ce, flow d5327e8
      - detailed route, stopped at 60% of its first iteration
@@ -114,6 +125,6 @@ final density overflow.
      - 17,584 (after the tree)
      - 480.3 x 240.0
 
-Records: trial-1.rst to trial-7.rst, tree-1.rst, tree-2.rst. The tree runs took a trial netlist past
+Records: trial-1.rst to trial-8.rst, tree-1.rst, tree-2.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.
