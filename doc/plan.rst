@@ -228,9 +228,21 @@ set in two one-hot registers beside its binary copy, one for the low four and
 one for the high three set bits, and the read is an AND-OR over the trees, so
 the set register no longer drives all 896 tree flops through one buffer tree.
 
+Pipeline control picks each group of A1 fields with a copy of its own of the
+tracker's readout valid and sector, so that no single select register drives
+every field flop, and the fields that a fill or readout never reads choose
+between the replay and the new request alone. The request port's head is a
+single AND-OR level behind three one-hot registered selects. The tag pipeline
+compares a victim line with the tag of the operation behind it while that
+operation is still in A1, and builds its blocked flag from the registered
+matches. None of this changes a cycle at any port or register.
+
 The tracker and each data bank take the core reset from a register of their
 own, so they enter and leave reset one edge after the rest of the core. The
-four-cycle minimum reset width covers this, and no port sees it.
+four-cycle minimum reset width covers this, and no port sees it. The bank's
+command valid flop has no reset, to keep the reset gate off the end of the T3
+cycle. The tag pipeline clears its T2 valid at the first reset edge, so the
+flop is low from the second edge on, as a reset copy would make it.
 
 Hazards between requests to one line are decided at T3, in pipeline order. A
 request is parked when its line matches an older tracker entry, the victim line

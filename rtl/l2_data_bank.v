@@ -60,6 +60,9 @@ module l2_data_bank #(
   // Command register
   // The fields load only when the op in the T2 register is on this bank, which is known early in the T3 cycle.
   // cmd_valid comes from the tag compare, too late for a clock gate enable, so it has its own flop.
+  // That flop takes no reset of its own, to keep the reset gate off the latest path of the T3 cycle. The tag
+  // pipeline clears its T2 valid on the first reset edge, which holds cmd_valid low, so the flop is low from
+  // the second reset edge on, the same edge at which our reset copy would clear it.
   wire        command_clk;
   reg         command_valid;
   reg [2:0]   command_kind;
@@ -72,10 +75,7 @@ module l2_data_bank #(
   reg [1:0]   command_slot;
 
   always @(posedge clk) begin
-    if (local_reset)
-      command_valid <= 1'b0;
-    else
-      command_valid <= cmd_valid;
+    command_valid <= cmd_valid;
   end
 
   l2_clock_gate u_command_gate (

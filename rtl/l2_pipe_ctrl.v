@@ -52,6 +52,8 @@ module l2_pipe_ctrl (
   input  wire [1:0]   readout_sector,
   input  wire [2:0]   readout_way,
   input  wire [32:0]  readout_line,
+  input  wire [11:0]  readout_valid_copy,
+  input  wire [23:0]  readout_sector_copy,
   output wire         readout_take,
   output wire         wb_alloc,
   output wire [34:0]  wb_alloc_addr,
@@ -217,41 +219,95 @@ module l2_pipe_ctrl (
     end
   end
 
-  // The replay grant is the latest, so it selects last. At most one grant is high.
-  wire [6:0] early_set = grant_fill ? fill_set : (grant_readout ? readout_line[10:4] : req_addr[17:11]);
-  wire [6:0] grant_set = grant_replay ? replay_line[10:4] : early_set;
+  // Field selects
+  // The A1 fields are wide and far apart, so each group of them decides between the candidates with its own
+  // copy of the readout valid and sector, and the grants themselves only drive the takes and the scoreboard.
+  // Given no fill, a group sees the readout issued when it is ready and not held. Given no fill and no readout,
+  // it sees the replay issued when that is ready and not held, and otherwise the new request.
+  localparam MASK_GROUP = 0;
+  localparam DATA_GROUP = 1;
+  localparam LINE_GROUP = 9;
+  localparam CONTROL_GROUP = 10;
+  localparam PLRU_GROUP = 11;
 
-  // The op fields fall back to the new request, so their wide selects wait only for the fill, readout and
-  // replay grants and never for the request's own admission. With no op issued nothing reads them, and a
-  // fill or readout never reads the fields it does not set.
+  wire        replay_unheld = replay_candidate & replay_ready & ~(fill_candidate & (fill_sector == replay_sector));
+  wire [CONTROL_GROUP:LINE_GROUP] readout_first;
+  wire [11:0] replay_first;
+
+  genvar group;
+  generate
+    for (group = 0; group < 12; group = group + 1) begin : field_select
+      wire       copy_valid = readout_valid_copy[group];
+      wire [1:0] copy_sector = readout_sector_copy[2*group +: 2];
+
+      assign replay_first[group] = replay_unheld & ~(copy_valid & (copy_sector == replay_sector));
+
+      if (group == LINE_GROUP || group == CONTROL_GROUP) begin : readout_select
+        wire copy_ready = bank_free(KIND_READOUT, copy_sector, writeback_in_3, writeback_in_4, writeback_in_5, writeback_in_6);
+
+        assign readout_first[group] = copy_valid & copy_ready & ~(fill_candidate & (fill_sector == copy_sector));
+      end
+    end
+  endgenerate
+
+  // Fields that a fill or readout never reads choose between the replay and the new request alone, and with no
+  // op issued nothing reads any of them.
+  wire [255:0] data_next;
+
+  genvar word;
+  generate
+    for (word = 0; word < 8; word = word + 1) begin : data_word
+      wire new_word = ~grant_fill & ~replay_first[DATA_GROUP + word];
+      wire [31:0] held_word = grant_fill ? fill_data[32*word +: 32] : replay_data[32*word +: 32];
+
+      // The request data comes last through the head selects of the request port, so it is chosen last
+      assign data_next[32*word +: 32] = new_word ? req_data[32*word +: 32] : held_word;
+    end
+  endgenerate
+
+  wire control_readout = readout_first[CONTROL_GROUP];
+  wire control_replay = replay_first[CONTROL_GROUP];
+  wire line_readout = readout_first[LINE_GROUP];
+  wire line_replay = replay_first[LINE_GROUP];
+  wire replay_answers = (replay_kind != KIND_RMW_WRITE) & (replay_kind != KIND_WRITE_FULL);
+
   always @(posedge clk) begin
-    op_class <= grant_fill ? CLASS_FILL : (grant_readout ? CLASS_READOUT : (grant_replay ? CLASS_REPLAY : CLASS_NEW));
-    op_entry <= grant_fill ? fill_tag : (grant_readout ? readout_entry : (grant_replay ? replay_entry : free_entry));
-    op_kind <= grant_fill ? KIND_FILL : (grant_readout ? KIND_READOUT : (grant_replay ? replay_kind : new_kind));
-    op_two_pass <= grant_replay ? replay_two_pass : new_two_pass;
-    op_opcode <= grant_replay ? replay_opcode : req_opcode;
-    op_id <= grant_replay ? replay_id : req_id;
-    op_line <= grant_fill ? {22'd0, fill_set, 4'd0} : (grant_readout ? readout_line : (grant_replay ? replay_line : req_addr[39:7]));
-    op_sector <= grant_fill ? fill_sector : (grant_readout ? readout_sector : (grant_replay ? replay_sector : new_bank));
-    op_mask <= grant_replay ? replay_mask : req_mask;
-    op_data <= grant_fill ? fill_data : (grant_replay ? replay_data : req_data);
-    op_way <= ({3{grant_fill}} & fill_way) | ({3{grant_readout}} & readout_way);
+    op_class <= grant_fill ? CLASS_FILL : (control_readout ? CLASS_READOUT : (control_replay ? CLASS_REPLAY : CLASS_NEW));
+    op_entry <= grant_fill ? fill_tag : (control_readout ? readout_entry : (control_replay ? replay_entry : free_entry));
+    op_kind <= grant_fill ? KIND_FILL : (control_readout ? KIND_READOUT : (control_replay ? replay_kind : new_kind));
+    op_sector <= grant_fill ? fill_sector : (control_readout ? readout_sector : (control_replay ? replay_sector : new_bank));
+    op_two_pass <= control_replay ? replay_two_pass : new_two_pass;
+    op_opcode <= control_replay ? replay_opcode : req_opcode;
+    op_id <= control_replay ? replay_id : req_id;
+    op_response <= control_replay ? replay_answers : new_response;
+    op_line <= grant_fill ? {22'd0, fill_set, 4'd0} : (line_readout ? readout_line : (line_replay ? replay_line : req_addr[39:7]));
+    op_mask <= replay_first[MASK_GROUP] ? replay_mask : req_mask;
+    op_data <= data_next;
+    op_way <= grant_fill ? fill_way : readout_way;
     op_slot <= wb_alloc_slot;
-    op_response <= (grant_replay & (replay_kind != KIND_RMW_WRITE) & (replay_kind != KIND_WRITE_FULL)) | (grant_new & new_response);
   end
 
   // The pseudo-LRU read is a 128-way select, so it gets its own copy of the set, placed beside the trees.
   // The copy loads whenever any op is offered, which keeps the late grant out of its enable and keeps
-  // synthesis from merging it into op_line. With no op issued nothing reads it.
+  // synthesis from merging it into op_line. Only a request reads the trees, so the copy chooses between the
+  // replay and the new request alone, and with a fill, a readout or no op issued nothing reads it.
   // The select itself comes predecoded, one-hot over the low four and the high three set bits, so that
-  // no set bit has to reach all 896 tree flops through one buffer tree.
-  wire offered = fill_valid | readout_valid | replay_valid | req_valid;
+  // no set bit has to reach all 896 tree flops through one buffer tree. Both sets are decoded before the
+  // choice, which is then the last step.
+  wire        offered = fill_valid | readout_valid | replay_valid | req_valid;
+  wire        plru_replay = replay_first[PLRU_GROUP];
+  wire [6:0]  replay_set = replay_line[10:4];
+  wire [6:0]  new_set = req_addr[17:11];
+  wire [15:0] replay_low = 16'd1 << replay_set[3:0];
+  wire [15:0] new_low = 16'd1 << new_set[3:0];
+  wire [7:0]  replay_high = 8'd1 << replay_set[6:4];
+  wire [7:0]  new_high = 8'd1 << new_set[6:4];
 
   always @(posedge clk) begin
     if (offered) begin
-      op_plru_set <= grant_set;
-      op_plru_low <= 16'd1 << grant_set[3:0];
-      op_plru_high <= 8'd1 << grant_set[6:4];
+      op_plru_set <= plru_replay ? replay_set : new_set;
+      op_plru_low <= plru_replay ? replay_low : new_low;
+      op_plru_high <= plru_replay ? replay_high : new_high;
     end
   end
 

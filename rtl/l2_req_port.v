@@ -185,6 +185,28 @@ module l2_req_port #(
     end
   end
 
+  // Head selects, one-hot over the input register and the two skid entries
+  // Each select drives all 340 request bits through a long buffer tree, so the head is a single AND-OR level
+  // behind them. Like the count, each select is prepared for both values of the grant, which picks one last.
+  wire       head_empty_taken = taken_count == 2'd0;
+  wire       head_empty_held = held_count == 2'd0;
+  wire       head_read_taken = skid_read ^ taken_pop;
+  reg        head_from_pins;
+  reg        head_from_first;
+  reg        head_from_second;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_from_pins <= 1'b1;
+      head_from_first <= 1'b0;
+      head_from_second <= 1'b0;
+    end else begin
+      head_from_pins <= req_take ? head_empty_taken : head_empty_held;
+      head_from_first <= req_take ? ~head_empty_taken & ~head_read_taken : ~head_empty_held & ~skid_read;
+      head_from_second <= req_take ? ~head_empty_taken & head_read_taken : ~head_empty_held & skid_read;
+    end
+  end
+
   // Head
   wire [339:0]     head;
   wire [6:0]       arrived_control = {arrived[344:340], arrived[6:5]};
@@ -194,7 +216,9 @@ module l2_req_port #(
   assign front_control = front_slot[0] ? {skid_entries[344:340], skid_entries[6:5]} : {skid_entries[WIDTH + 340 +: 5], skid_entries[WIDTH + 5 +: 2]};
   assign head_control = skid_holding ? front_control : arrived_control;
   assign req_valid = skid_holding | arrived_valid;
-  assign head = skid_empty ? arrived[339:0] : skid_entries[WIDTH*skid_read +: 340];
+  assign head = ({340{head_from_pins}} & arrived[339:0])
+              | ({340{head_from_first}} & skid_entries[339:0])
+              | ({340{head_from_second}} & skid_entries[WIDTH +: 340]);
   assign req_addr = head[39:0];
   assign req_opcode = head[43:40];
   assign req_mask = head[75:44];

@@ -202,6 +202,8 @@ module l2_slice #(
   wire [1:0]   readout_sector;
   wire [2:0]   readout_way;
   wire [32:0]  readout_line;
+  wire [11:0]  readout_valid_copy;
+  wire [23:0]  readout_sector_copy;
   wire         readout_take;
   wire         free_valid;
   wire [3:0]   free_entry;
@@ -272,6 +274,8 @@ module l2_slice #(
     .readout_sector(readout_sector),
     .readout_way(readout_way),
     .readout_line(readout_line),
+    .readout_valid_copy(readout_valid_copy),
+    .readout_sector_copy(readout_sector_copy),
     .readout_take(readout_take),
     .wb_alloc(wb_alloc),
     .wb_alloc_addr(wb_alloc_addr),
@@ -478,6 +482,8 @@ module l2_slice #(
     .readout_sector(readout_sector),
     .readout_way(readout_way),
     .readout_line(readout_line),
+    .readout_valid_copy(readout_valid_copy),
+    .readout_sector_copy(readout_sector_copy),
     .readout_take(readout_take),
     .fill_allowed(fill_allowed_entries),
     .fill_tag(fill_tag),

@@ -369,7 +369,7 @@ module l2_tag_pipe (
   wire       prev_entry_valid;
   reg [3:0]  prev_entry;
   wire       prev_victim_valid;
-  reg [25:0] prev_victim_tag;
+  reg        prev_victim_match;
   reg        prev_way_valid;
   reg [7:0]  prev_ways;
   wire       prev_free;
@@ -377,12 +377,15 @@ module l2_tag_pipe (
   wire [15:0] self = 16'd1 << t2_entry;
   wire [15:0] request_older = is_new ? 16'hffff : t2_older;
   wire        prev_line_block = is_new & prev_entry_valid & t2_same_line_ahead;
-  // The victim just passed lies in the set of the op ahead, so its set compare is already registered
-  wire        prev_victim_block = prev_victim_valid & t2_same_set_ahead & (prev_victim_tag == t3_tag);
+  // The victim just passed lies in the set of the op ahead, so its set compare is already registered, and its
+  // tag was compared with ours while we were in the A1 register
+  wire        prev_victim_block = prev_victim_valid & t2_same_set_ahead & prev_victim_match;
   wire        prev_block = prev_line_block | prev_victim_block;
   wire [15:0] prev_blocker = prev_block ? (16'd1 << prev_entry) : 16'd0;
   wire [15:0] blocked_by = ((t2_match_request & request_older) | t2_match_victim | prev_blocker) & ~self;
-  wire        blocked = (|blocked_by) | (|t2_match_writeback) | prev_block;
+  // The blocked flag is built from the registered matches directly rather than from blocked_by, so that the
+  // bank command does not wait for the blocker vector
+  wire        blocked = (|(((t2_match_request & request_older) | t2_match_victim) & ~self)) | (|t2_match_writeback) | prev_block;
 
   // Hit
   // Only the line compare and the hit come from the macro words. Everything else in the outcome is ready
@@ -600,7 +603,7 @@ module l2_tag_pipe (
 
   always @(posedge clk) begin
     prev_entry <= t2_entry;
-    prev_victim_tag <= victim_word[25:0];
+    prev_victim_match <= victim_word[25:0] == lookup_tag;
     prev_ways <= fill_ways;
   end
 

@@ -47,6 +47,8 @@ module l2_tracker (
   output reg  [1:0]    readout_sector,
   output reg  [2:0]    readout_way,
   output reg  [32:0]   readout_line,
+  output wire [11:0]   readout_valid_copy,
+  output wire [23:0]   readout_sector_copy,
   input  wire          readout_take,
 
   // Fill beats
@@ -641,6 +643,36 @@ module l2_tracker (
       readout_line <= readout_pick_line;
     end
   end
+
+  // Copies of the valid and sector for the field selects at A1
+  // Each group of A1 fields picks its source with its own copy, placed near that group, so that no single
+  // flop has to steer every field through a long buffer chain. The copies are kept apart on purpose.
+  genvar copy;
+  generate
+    for (copy = 0; copy < 12; copy = copy + 1) begin : readout_copy
+      reg       copy_valid;
+      reg [1:0] copy_sector;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (local_reset) begin
+          copy_valid <= 1'b0;
+        end else if (readout_load) begin
+          copy_valid <= |readout_pick;
+        end
+      end
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (readout_load) begin
+          copy_sector <= {readout_pick_sector[3] | readout_pick_sector[2], readout_pick_sector[3] | readout_pick_sector[1]};
+        end
+      end
+
+      assign readout_valid_copy[copy] = copy_valid;
+      assign readout_sector_copy[2*copy +: 2] = copy_sector;
+    end
+  endgenerate
 
   // Fill beats
   // The fill buffer looks its head up in this registered copy. An entry's bit only falls when its own fill
