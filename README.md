@@ -13,10 +13,10 @@ sign-off run are still to do.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and shift | slack >= 0 | placed WNS -84 ps at best, TNS -1.7 ns (ideal clocks; aim -47 ps); -23.5 ps after the tree and repair (placement parasitics) | trial-5 (0b17945), tree-2 |
+| setup at SS, func and shift | slack >= 0 | placed WNS -77 ps, TNS -2.4 ns (ideal clocks; aim -47 ps); -23.5 ps after the tree and repair on trial 5 (placement parasitics) | trial-9 (9b508d7), tree-2 |
 | hold, both modes and at FF | slack >= 0 | met in func at FF after repair with scan_en free, +5 ps margin (placement parasitics, not signed off) | tree-2 |
-| clock skew over flops and macro clock pins | 80 ps | 136 ps at SS, 147 ps at FF after repair; 41 ps before repair on trial-4 | tree-2, tree-1 |
-| insertion delay | 350 ps | 602 ps at SS, not met | tree-2 |
+| clock skew over flops and macro clock pins | 80 ps | 38.8 ps at SS, 53.1 ps at FF after repair, clock wires estimated as M5 (136 and 147 ps at the platform's wire estimate) | tree-2 |
+| insertion delay | 350 ps | 433.7 ps at SS, clock wires estimated as M5, not met | tree-2 |
 | hold buffers | under 10% of cell area | 4.58% (7,575 repair buffers and 3,461 macro input delay cells) | tree-2 |
 | SLVT cells | at most 25% | 0% (LVT and RVT only) | trial-5 |
 | static IR drop per rail | 3% | not run | |
@@ -42,7 +42,7 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finis
 `build/flow/`); `make check-clock DB=...` and `check-clock-bad` (skew over flops and macro clock pins, insertion,
 hold-buffer and SLVT shares, utilization, and the hand-off clock report); `make scan-sim SCAN_DB=...` (a shift
 through all 17 chains of a netlist); `make signoff` (the flow to GDS, the whole sign-off run and the own checks);
-`make views` (GDS, LEF, Liberty of each corner, netlist, SPEF and SDC); `make power-sources` (the M9 feed points
+`make eco` (the timing ECO stage on the routed database, written but not yet run); `make views` (GDS, LEF, Liberty of each corner, netlist, SPEF and SDC); `make power-sources` (the M9 feed points
 in signoff/l2_slice.toml); `make model` (the Murphi protocol models, outside CI); `make place-timing` and
 `make place-image` for a run record.
 
@@ -82,12 +82,16 @@ stitched chains, all of whose floorplan and scan checks pass.
 
 Open:
 
-- Placed setup timing at 943 ps is -84 ps at best (trial-5), -123 and -94 ps in trials 6 and 7, against the aim
-  of -47 ps before the clock tree. Between runs of nearly the same netlist one path moves by 40 to 60 ps. The T3
+- Placed setup timing at 943 ps is -77 ps (trial-9, -73 ps in a second run), after -84, -123 and -94 ps in
+  trials 5 to 7, against the aim of -47 ps before the clock tree. Between runs of nearly the same netlist one path moves by 40 to 60 ps. The T3
   outcome into the tracker (slot waiter, outcome fields), request admission and the bank lanes take turns as the
   worst group (runs/trial-7.rst). After the tree and repair, trial-5 reaches -23.5 ps (runs/tree-2.rst).
-- The clock tree misses both limits after repair: 136 ps of skew and 602 ps of insertion at SS (tree-2). Before
-  repair, on trial-4, the same construction gave 41 ps and 516 ps (tree-1).
+- The clock tree misses its insertion limit: 433.7 ps at SS against 350 (tree-2, clock wires estimated as M5);
+  its skew, 38.8 ps at SS and 53.1 ps at FF, is within the 80 ps limit on that estimate. The tree builder left
+  five leaf clock-gate copies open on tree-2 (102 registers unclocked); the clock stage now reconnects such
+  pins and the clock check fails on them, but the tree-2 database still has them.
+- Trial 8 (branch int8) placed the T3 and A1 timing changes at -117 ps, worse than trial 7, with groups that
+  the changes did not touch moving by up to 250 ps between runs (runs/trial-8.rst). Main keeps the trial-7 RTL.
 - Routing, GDS, power and IR analysis and the whole sign-off run have not been done. The trial-5 netlist with
   the new tree routes globally with no overflow (-70 ps setup and -11 ps hold at global route, tree-2); a
   detailed route of the trial-4 netlist was stopped. signoff/pending does not exist yet, because no whole run
