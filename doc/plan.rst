@@ -777,13 +777,13 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Cell area
      - 9,000 |um2| planned
      - synthesis, clock tree
-     - 15,093 |um2| after synthesis (trial-7), 17,584 |um2| after the tree
+     - 15,115 |um2| after synthesis (trial-9), 17,584 |um2| after the tree
        and repair (tree-2)
    * - Utilization and outline
      - 54%, 2:1
      - floorplan, clock tree
-     - 54.0% at floorplan and 56.4% after the tree, core 480.3 x 240.0 um
-       (trial-5, tree-2)
+     - 54.0% at floorplan, core 479.4 x 239.8 um (trial-9); 56.4% after the
+       tree (tree-2)
    * - Floorplan and scan checks
      - all pass
      - placement
@@ -792,16 +792,16 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Worst setup slack at SS
      - -47 ps at first placement
      - placement, clock tree
-     - -84 ps placed at best (trial-5, -94 ps in trial-7); -23.5 ps after
-       the tree and repair (tree-2)
+     - -77 ps placed (trial-9, -73 ps in a second run); -23.5 ps after the
+       tree and repair on the trial-5 netlist (tree-2)
    * - Insertion delay
      - 350 ps
      - clock tree
-     - 602 ps (tree-2)
+     - 433.7 ps, clock wires estimated as M5 (tree-2)
    * - Skew over flops and macro clock pins
      - 80 ps
      - clock tree
-     - 136 ps at SS, 147 ps at FF (tree-2)
+     - 38.8 ps at SS, 53.1 ps at FF, clock wires estimated as M5 (tree-2)
    * - Hold-buffer share
      - under 10% of cell area
      - clock tree
@@ -817,14 +817,14 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Read hit latency
      - 7 cycles
      - testbench
-     - 7 (commit e4d2d5c)
+     - 7 (commit 9b508d7)
    * - Hit throughput
      - 32 bytes per cycle
      - testbench
-     - 32 (commit e4d2d5c)
+     - 32 (commit 9b508d7)
 
 ``signoff run --only lock,design,bench,coverage,mutants`` passes at commit
-e4d2d5c: all 11 testbench runs, 100% of lines and branches, and the mutant
+9b508d7: all 15 testbench runs, 100% of lines and branches, and the mutant
 bars. ``make -C model model`` passes, with each of its four runs under five
 minutes. Routing, GDS, power and drop analysis and the whole sign-off run have
 not been done, and RTL freeze is not declared.
