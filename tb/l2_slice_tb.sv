@@ -1454,6 +1454,86 @@ module l2_slice_tb;
     finish_test();
   endtask
 
+  // True once a memory read of the sector has been logged
+  function automatic bit sector_fetched(logic [39:0] address);
+    foreach (memory_read_log[index]) begin
+      if (memory_read_log[index].sector == sector_of(address)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Eight lines with four dirty sectors each, then two of them evicted with the writeback credits held, which
+  // leaves four sectors sent and four in the writeback buffer
+  task automatic fill_writeback_buffer(input int set, input int first_tag, input string what);
+    for (int line = 0; line < 8; line++) begin
+      for (int sector = 0; sector < 4; sector++) begin
+        send_full_write(address_of(first_tag + line, set, 2, sector), line);
+      end
+      wait_idle(2000, what);
+    end
+    memory.wb_credit_hold = 1;
+    for (int line = 8; line < 10; line++) begin
+      send_read(address_of(first_tag + line, set, 2, 0), 3);
+      wait_idle(2000, what);
+    end
+  endtask
+
+  // A core reset while a miss waits for writeback slots behind eight misses whose fills are held, so that it holds
+  // a tracker entry above those that single requests use. After the reset the wait for slots starts afresh. A miss
+  // that waits again is served once the credits return, and the requests behind it to its sector follow in order.
+  task automatic case_slot_waiter_reset();
+    logic [39:0] parked_address;
+    longint start;
+
+    start = cycle;
+    while (memory.slice_wb_credits != 4) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) begin
+        abandon("slot wait in reset: writeback credits not all returned");
+      end
+    end
+    fill_writeback_buffer(60, 800, "slot wait in reset: set-up");
+
+    // eight misses wait for fills
+    memory.fill_hold = 1;
+    for (int set = 0; set < 8; set++) begin
+      send_masked(OP_WRITE, address_of(820, 61 + set, 2, set % 4), random_write_mask() & ~32'h1, set);
+    end
+    wait_cycles(40);
+
+    // a ninth miss waits for slots when the reset comes
+    parked_address = address_of(830, 60, 2, 1);
+    start_log();
+    send_read(parked_address, 4);
+    wait_cycles(60);
+    if (sector_fetched(parked_address)) begin
+      error("slot wait in reset: a miss with four dirty victim sectors was served with the writeback buffer full");
+    end
+    logging = 0;
+    core_reset(16);
+    memory.fill_hold = 0;
+    memory.wb_credit_hold = 0;
+    first_access_after_core_reset(address_of(840, 62, 2, 0), "core reset with a miss waiting for slots");
+    wait_idle(2000, "after the core reset with a miss waiting for slots");
+
+    // the same wait after the reset
+    fill_writeback_buffer(60, 850, "slot wait after reset: set-up");
+    parked_address = address_of(870, 60, 2, 2);
+    start_log();
+    send_read(parked_address, 5);
+    send_masked(OP_WRITE, parked_address, random_write_mask(), 6);
+    send_read(parked_address, 7);
+    wait_cycles(60);
+    if (sector_fetched(parked_address)) begin
+      error("slot wait after reset: a miss with four dirty victim sectors was served with the writeback buffer full");
+    end
+    logging = 0;
+    memory.wb_credit_hold = 0;
+    wait_idle(2000, "slot wait after reset: miss served once the credits return");
+  endtask
+
   // Core reset alone, in mid-traffic, with the ring working throughout
   task automatic test_reset_core();
     logic [31:0] value;
@@ -1503,6 +1583,7 @@ module l2_slice_tb;
       @(posedge core_clk);
     end
     wait_idle(40000, "traffic after reset");
+    case_slot_waiter_reset();
 
     // a register read started in a core reset is served once the tag clear ends
     stop_ring_activity();
