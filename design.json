@@ -19,6 +19,7 @@
     "rtl/l2_ring_node.v",
     "rtl/l2_ring_target.v",
     "rtl/l2_sync2.v",
+    "rtl/l2_tag_compare.v",
     "rtl/l2_tag_pipe.v",
     "rtl/l2_tag_sram.v",
     "rtl/l2_tracker.v",

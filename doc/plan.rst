@@ -62,7 +62,7 @@ the first synthesis, nearest to 50,000 cells.
      - 2,500
      - 400
    * - Tag pipeline
-     - ``l2_tag_pipe``, ``l2_plru``
+     - ``l2_tag_pipe``, ``l2_tag_compare``, ``l2_plru``
      - Tag macros, 8-way compare, tag-write forwarding, pseudo-LRU (128 x 7
        flops), victim choice
      - 5,000
@@ -216,8 +216,9 @@ invalidation offers for that entry therefore start one cycle after its T3, and
 a parked entry sees its blocker leave one cycle later.
 
 These registers cost cycles only off the hit path. They add up to two cycles to
-a memory read and two or three cycles to an invalidation (one comes from the
-responses-clear flag described below). A writeback slot freed by a send becomes
+a memory read and three or four cycles to an invalidation (one comes from the
+responses-clear flag described below, and one from the registered invalidation
+pick). A writeback slot freed by a send becomes
 usable one cycle later, and a tracker entry freed at T3 two cycles later. The
 event pulses are registered before their counters, so each counter also counts
 one cycle later, and the lookup counters one more. No ordering rule changes,
@@ -227,6 +228,25 @@ The pseudo-LRU read at A1 selects one of 128 trees. Pipeline control keeps the
 set in two one-hot registers beside its binary copy, one for the low four and
 one for the high three set bits, and the read is an AND-OR over the trees, so
 the set register no longer drives all 896 tree flops through one buffer tree.
+
+The T3 cycle keeps the tag compare and little else. Each way's line compare is
+a module of its own, ``l2_tag_compare``, kept as a hierarchy in synthesis so
+that it stays an XNOR and an AND tree behind the macro (about 373 ps at SS
+after synthesis) instead of being folded into the logic that reads it. The
+tracker's part of the blocked flag is registered at T2 from the A1 lookup, and
+T3 only adds the bypass from the operation ahead. Each way gives two slot bits
+("wants slots" and "short of slots"), from at-least-k counts of its dirty
+sectors against at-least-k counts of the free writeback slots. NOSLOT goes to
+the tracker as if the line missed, with the line compare beside it, and the
+tracker registers the two apart and combines them after the edge. The tracker
+keeps the waiter as two registered candidates, the one kept without the
+operation at T3 and the one that its NOSLOT would make, and the registered
+NOSLOT picks between them. The pseudo-LRU bypass registers only the set match
+at T2 and keeps the tree written in the previous cycle one cycle longer, and
+the touch of a hit is a one-hot select of eight touches made from registers.
+The tracker registers its invalidation pick on its own and selects the victim
+line and presence from it a cycle later, so an invalidation reaches the port
+one cycle later than before. Ordering is unchanged.
 
 Pipeline control picks each group of A1 fields with a copy of its own of the
 tracker's readout valid and sector, so that no single select register drives

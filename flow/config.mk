@@ -29,10 +29,12 @@ export ASAP7_USE_VT = LVT RVT
 
 # Synthesis
 # Each bank keeps its own command and read registers, which flat synthesis would merge
-# into one copy that drives all four bank channels. The slang frontend names each module
-# instance after its path.
+# into one copy that drives all four bank channels. Each tag way keeps its line compare,
+# which flat synthesis folds into the logic behind it and makes two levels deeper. The
+# slang frontend names each module instance after its path.
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_KEEP_MODULES = $(foreach bank,0 1 2 3,l2_data_bank$$l2_slice.data_bank[$(bank)].data_bank)
+export SYNTH_KEEP_MODULES = $(foreach bank,0 1 2 3,l2_data_bank$$l2_slice.data_bank[$(bank)].data_bank) \
+  $(foreach way,0 1 2 3 4 5 6 7,l2_tag_compare$$l2_slice.tag_pipe.compare[$(way)].tag_compare)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

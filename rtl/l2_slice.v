@@ -339,6 +339,7 @@ module l2_slice #(
   wire [3:0]   update_wb_block;
   wire         update_noway;
   wire         update_noslot;
+  wire         update_line_present;
   wire [2:0]   update_need;
   wire [2:0]   update_fill_way;
   wire         update_fetch;
@@ -411,6 +412,7 @@ module l2_slice #(
     .update_wb_block(update_wb_block),
     .update_noway(update_noway),
     .update_noslot(update_noslot),
+    .update_line_present(update_line_present),
     .update_need(update_need),
     .update_fill_way(update_fill_way),
     .update_fetch(update_fetch),
@@ -498,6 +500,7 @@ module l2_slice #(
     .update_wb_block(update_wb_block),
     .update_noway(update_noway),
     .update_noslot(update_noslot),
+    .update_line_present(update_line_present),
     .update_need(update_need),
     .update_fill_way(update_fill_way),
     .update_fetch(update_fetch),

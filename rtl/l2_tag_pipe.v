@@ -59,6 +59,7 @@ module l2_tag_pipe (
   output wire [3:0]   update_wb_block,
   output wire         update_noway,
   output wire         update_noslot,
+  output wire         update_line_present,
   output wire [2:0]   update_need,
   output wire [2:0]   update_fill_way,
   output wire         update_fetch,
@@ -136,6 +137,17 @@ module l2_tag_pipe (
     input [3:0] bits;
     begin
       count4 = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
+    end
+  endfunction
+
+  // Bit k is set when at least k + 1 of the four bits are
+  function [3:0] at_least4;
+    input [3:0] bits;
+    begin
+      at_least4[0] = |bits;
+      at_least4[1] = (bits[0] & (bits[1] | bits[2] | bits[3])) | (bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3]);
+      at_least4[2] = (bits[0] & bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3] & (bits[0] | bits[1]));
+      at_least4[3] = &bits;
     end
   endfunction
 
@@ -228,8 +240,14 @@ module l2_tag_pipe (
     .write_bits(plru_write_bits)
   );
 
-  // The tree being written this cycle lands one edge too late for the read above
-  wire [6:0] plru_lookup = (plru_write_valid && plru_write_set == op_plru_set) ? plru_write_bits : plru_read_bits;
+  // The tree being written this cycle lands one edge too late for the read above. We register only the set
+  // match and keep the written tree a cycle longer, and T3 selects it, so the match does not fan out to the
+  // seven tree bits here.
+  reg  [6:0] plru_elder_bits;
+
+  always @(posedge clk) begin
+    plru_elder_bits <= plru_write_bits;
+  end
 
   // T2 register
   reg         t2_valid;
@@ -252,10 +270,12 @@ module l2_tag_pipe (
   reg [7:0]   t2_referenced;
   reg [15:0]  t2_older;
   reg [6:0]   t2_plru;
+  reg         t2_plru_elder;
   reg         t2_same_set_ahead;
   reg         t2_same_line_ahead;
   reg [7:0]   t2_elder_ways;
   reg         t2_elder_line_hit;
+  reg         t2_blocked;
 
   // Compares against the op ahead, which is at T3 now and writes the tags, the tree and the bypass registers
   // at the next edge. Doing them here leaves T3 only an AND with the registered valids.
@@ -265,6 +285,11 @@ module l2_tag_pipe (
   wire        same_line_ahead = t2_line == op_line;
   wire [7:0]  elder_lookup = {8{write_valid & (write_set == lookup_set)}} & write_ways;
   wire        elder_line_hit = write_word[ALLOCATED_BIT] & (write_word[25:0] == lookup_tag);
+
+  // Blocking by the tracker lines, from the lookup alone
+  wire [15:0] lookup_self = 16'd1 << op_entry;
+  wire [15:0] lookup_older = (op_class == CLASS_NEW) ? 16'hffff : older_entries;
+  wire        lookup_blocked = (|(((match_request & lookup_older) | match_victim) & ~lookup_self)) | (|match_writeback);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -293,11 +318,13 @@ module l2_tag_pipe (
     t2_match_writeback <= match_writeback;
     t2_referenced <= referenced_ways;
     t2_older <= older_entries;
-    t2_plru <= plru_lookup;
+    t2_plru <= plru_read_bits;
+    t2_plru_elder <= plru_write_valid & (plru_write_set == op_plru_set);
     t2_same_set_ahead <= same_set_ahead;
     t2_same_line_ahead <= same_line_ahead;
     t2_elder_ways <= elder_lookup;
     t2_elder_line_hit <= elder_line_hit;
+    t2_blocked <= lookup_blocked;
   end
 
   // T3 op fields
@@ -314,7 +341,8 @@ module l2_tag_pipe (
   // Ways with the last two tag writes forwarded
   // A write registered at one edge lands in the macro at the next, and a read of that set at either edge
   // returns the old word, so the two ops behind a tag write take it from these registers. The tag compare of
-  // a forwarded word is done apart from the macro's, which then goes straight into its own compare.
+  // a forwarded word is done apart from the macro's, which then goes straight into its own compare. Synthesis
+  // keeps each way's compare as a hierarchy of its own, so it stays an XOR and an AND tree.
   wire [7:0]  newer_ways = {8{write_valid & t2_same_set_ahead}} & write_ways;
   wire [7:0]  elder_ways = t2_elder_ways;
   wire        newer_line_hit = write_word[ALLOCATED_BIT] & (write_word[25:0] == t3_tag);
@@ -330,6 +358,9 @@ module l2_tag_pipe (
   wire [8*24-1:0] way_hit_fields;
   wire [15:0] presence_bit = 16'd1 << t2_id[7:4];
   wire        kind_read = t2_kind == KIND_READ;
+  wire [7:0]  slots_wanted;
+  wire [7:0]  slots_short;
+  wire [3:0]  free_at_least = {wb_free >= 3'd4, wb_free >= 3'd3, wb_free >= 3'd2, wb_free != 3'd0};
 
   generate
     for (way = 0; way < 8; way = way + 1) begin : compare
@@ -337,7 +368,9 @@ module l2_tag_pipe (
       wire [63:0] word;
       wire [3:0]  valid_bits;
       wire [3:0]  dirty_bits;
-      wire        read_line_hit;
+      wire        forward;
+      wire        forward_hit;
+      wire [3:0]  dirty_count;
 
       assign read_word = tag_read_data[64*way +: 64];
       assign word = newer_ways[way] ? write_word : (elder_ways[way] ? previous_word : read_word);
@@ -345,12 +378,27 @@ module l2_tag_pipe (
       assign dirty_bits = word[DIRTY_LSB +: 4];
       assign way_word[64*way +: 64] = word;
       assign allocated[way] = word[ALLOCATED_BIT];
-      assign read_line_hit = read_word[ALLOCATED_BIT] & (read_word[25:0] == t3_tag);
-      assign line_hit[way] = newer_ways[way] ? newer_line_hit : (elder_ways[way] ? t2_elder_line_hit : read_line_hit);
+      assign forward = newer_ways[way] | elder_ways[way];
+      assign forward_hit = newer_ways[way] ? newer_line_hit : t2_elder_line_hit;
+
+      l2_tag_compare tag_compare (
+        .read_tag(read_word[25:0]),
+        .read_allocated(read_word[ALLOCATED_BIT]),
+        .lookup_tag(t3_tag),
+        .forward(forward),
+        .forward_hit(forward_hit),
+        .line_hit(line_hit[way])
+      );
+
       assign sector_valid[way] = |(valid_bits & sector_bit);
       assign dirty_sectors[4*way +: 4] = valid_bits & dirty_bits;
       assign fill_select[way] = t2_way == way;
       assign way_presence[way] = |word[PRESENCE_LSB +: 16];
+
+      // Writeback slots this way would need beyond those free
+      assign dirty_count = at_least4(valid_bits & dirty_bits);
+      assign slots_wanted[way] = dirty_count[0];
+      assign slots_short[way] = |(dirty_count & ~free_at_least);
 
       // Hit outcome and tag write fields of this way, as if it hits
       wire presence_set = |(word[PRESENCE_LSB +: 16] & presence_bit);
@@ -383,9 +431,9 @@ module l2_tag_pipe (
   wire        prev_block = prev_line_block | prev_victim_block;
   wire [15:0] prev_blocker = prev_block ? (16'd1 << prev_entry) : 16'd0;
   wire [15:0] blocked_by = ((t2_match_request & request_older) | t2_match_victim | prev_blocker) & ~self;
-  // The blocked flag is built from the registered matches directly rather than from blocked_by, so that the
-  // bank command does not wait for the blocker vector
-  wire        blocked = (|(((t2_match_request & request_older) | t2_match_victim) & ~self)) | (|t2_match_writeback) | prev_block;
+  // The tracker part of the blocked flag is registered at T2, so that the bank command and the slot check do
+  // not wait for the blocker vector
+  wire        blocked = t2_blocked | prev_block;
 
   // Hit
   // Only the line compare and the hit come from the macro words. Everything else in the outcome is ready
@@ -402,7 +450,8 @@ module l2_tag_pipe (
   wire [7:0] prev_excluded = {8{prev_way_valid & t2_same_set_ahead}} & prev_ways;
   wire [7:0] excluded = t2_referenced | prev_excluded;
   wire [7:0] empty = ~allocated & ~excluded;
-  wire [6:0] plru_effective = (plru_write_valid && t2_same_set_ahead) ? plru_write_bits : t2_plru;
+  wire [6:0] plru_elder = t2_plru_elder ? plru_elder_bits : t2_plru;
+  wire [6:0] plru_effective = (plru_write_valid && t2_same_set_ahead) ? plru_write_bits : plru_elder;
   wire [7:0] plru_way = 8'd1 << plru_victim(plru_effective);
   wire       plru_allowed = |(plru_way & ~excluded);
   wire [7:0] full_victim = plru_allowed ? plru_way : lowest8(~excluded);
@@ -440,17 +489,6 @@ module l2_tag_pipe (
   // Writeback slots for the dirty victim sectors
   // An empty way holds nothing dirty, so only the victim taken when no way is empty can want slots. That
   // victim comes from registers alone, and each way's slot check runs beside the compare.
-  reg [7:0] slots_wanted;
-  reg [7:0] slots_short;
-  integer   counted;
-
-  always @* begin
-    for (counted = 0; counted < 8; counted = counted + 1) begin
-      slots_wanted[counted] = |dirty_sectors[4*counted +: 4];
-      slots_short[counted] = count4(dirty_sectors[4*counted +: 4]) > wb_free;
-    end
-  end
-
   wire [2:0] need = count4(victim_dirty);
   wire       waiter_other = waiter_valid & ~(is_replay & (waiter_entry == t2_entry));
   wire       victim_wants_slots = ~empty_found & (|(full_victim & slots_wanted));
@@ -460,7 +498,6 @@ module l2_tag_pipe (
 
   // Outcome
   wire       line_miss = request_clear & ~line_present;
-  wire       noslot = request_clear & ~no_way & slot_refused & ~line_present;
   wire       sector_miss = request_clear & ~tag_hit & line_present;
   wire       allocate = allocate_ready & ~line_present;
   wire       miss = sector_miss | allocate;
@@ -523,6 +560,20 @@ module l2_tag_pipe (
   end
 
   // Pseudo-LRU touch on a hit and on allocation
+  // A line is present in one way at most, so the touch of a hit is a one-hot select of the eight touches made
+  // from registers, and the line compare meets only that select.
+  reg [6:0] hit_touch;
+  integer   touched;
+
+  always @* begin
+    hit_touch = 7'd0;
+    for (touched = 0; touched < 8; touched = touched + 1) begin
+      hit_touch = hit_touch | ({7{line_hit[touched]}} & plru_touch(plru_effective[6:1], 8'd1 << touched));
+    end
+  end
+
+  wire [6:0] victim_touch = plru_touch(plru_effective[6:1], victim_select);
+
   always @(posedge clk) begin
     if (rst) begin
       plru_write_valid <= 1'b0;
@@ -537,7 +588,7 @@ module l2_tag_pipe (
       plru_write_bits <= 7'd0;
     end else begin
       plru_write_set <= t3_set;
-      plru_write_bits <= plru_touch(plru_effective[6:1], fill_ways);
+      plru_write_bits <= hit_touch | ({7{~line_present}} & victim_touch);
     end
   end
 
@@ -617,7 +668,9 @@ module l2_tag_pipe (
   assign update_wb_block = t2_match_writeback;
   // An entry freed by the op ahead of us is still counted in the T2 match, so that miss retries at once.
   assign update_noway = line_miss & no_way & ~prev_free;
-  assign update_noslot = noslot;
+  // NOSLOT as if the line misses, and the tracker drops it when the line is present
+  assign update_noslot = request_clear & ~no_way & slot_refused;
+  assign update_line_present = line_present;
   assign update_need = need;
   assign update_fill_way = fill_way;
   assign update_fetch = sector_miss | (allocate & ~full_write);

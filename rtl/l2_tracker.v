@@ -67,6 +67,7 @@ module l2_tracker (
   input  wire [3:0]    update_wb_block,
   input  wire          update_noway,
   input  wire          update_noslot,
+  input  wire          update_line_present,
   input  wire [2:0]    update_need,
   input  wire [2:0]    update_fill_way,
   input  wire          update_fetch,
@@ -90,8 +91,8 @@ module l2_tracker (
   input  wire [5:0]    commit_count,
   input  wire [5:0]    sent_count,
   input  wire [2:0]    wb_free,
-  output reg           waiter_valid,
-  output reg  [3:0]    waiter_entry,
+  output wire          waiter_valid,
+  output wire [3:0]    waiter_entry,
 
   // Memory reads
   output reg           mrd_valid,
@@ -175,6 +176,7 @@ module l2_tracker (
   wire [16*4-1:0]   entry_readouts;
 
   wire [16*8-1:0] way_reference;
+  wire [15:0]     waiter_allow;
   reg  [255:0] older;
   reg  [15:0]  replay_stage;
   reg  [15:0]  readout_stage;
@@ -189,6 +191,7 @@ module l2_tracker (
   wire [15:0] mrd_pick;
   wire        mrd_load;
   wire [15:0] inv_pick;
+  wire        inv_pick_load;
   wire        inv_load;
 
   // Reset copy
@@ -215,7 +218,8 @@ module l2_tracker (
   reg  [15:0] outcome_blocked_by;
   reg  [3:0]  outcome_wb_block;
   reg         outcome_noway;
-  reg         outcome_noslot;
+  reg         line_miss_noslot;
+  reg         outcome_line_present;
   reg  [2:0]  outcome_need;
   reg  [2:0]  outcome_fill_way;
   reg         outcome_fetch;
@@ -231,9 +235,11 @@ module l2_tracker (
     if (local_reset) begin
       outcome_select <= 16'd0;
       outcome_valid <= 1'b0;
+      line_miss_noslot <= 1'b0;
     end else begin
       outcome_select <= update_valid ? (16'd1 << update_entry) : 16'd0;
       outcome_valid <= update_valid;
+      line_miss_noslot <= update_noslot;
     end
   end
 
@@ -251,7 +257,7 @@ module l2_tracker (
     outcome_blocked_by <= update_blocked_by;
     outcome_wb_block <= update_wb_block;
     outcome_noway <= update_noway;
-    outcome_noslot <= update_noslot;
+    outcome_line_present <= update_line_present;
     outcome_need <= update_need;
     outcome_fill_way <= update_fill_way;
     outcome_fetch <= update_fetch;
@@ -263,6 +269,10 @@ module l2_tracker (
     outcome_snapshot <= commit_count;
     outcome_set <= update_line[10:4];
   end
+
+  // NOSLOT counts only for a line miss. The line compare comes last in T3, so we register it apart and drop
+  // the NOSLOT of a present line after the edge.
+  wire outcome_noslot = line_miss_noslot & ~outcome_line_present;
 
   // A miss parked for want of a way retries once an entry has been freed after it parked. The free shows here
   // one edge after T3, and the tag pipeline lets the miss right behind a free retry at once.
@@ -423,7 +433,7 @@ module l2_tracker (
           // Invalidation
           if (apply) begin
             inv_q <= outcome_invalidate ? INV_PENDING : INV_NONE;
-          end else if (inv_load && inv_pick[index]) begin
+          end else if (inv_pick_load && inv_pick[index]) begin
             inv_q <= INV_STAGED;
           end else if (inv_done_valid && inv_done_entry == index) begin
             inv_q <= INV_NONE;
@@ -434,7 +444,7 @@ module l2_tracker (
           // register drops as the invalidation is staged.
           if (apply) begin
             inv_ready_q <= 1'b0;
-          end else if (inv_load && inv_pick[index]) begin
+          end else if (inv_pick_load && inv_pick[index]) begin
             inv_ready_q <= 1'b0;
           end else if (inv_q == INV_PENDING && !responses_behind) begin
             inv_ready_q <= 1'b1;
@@ -445,7 +455,7 @@ module l2_tracker (
       // Replay conditions
       // A blocker that leaves is seen one cycle late through the registered masks, to keep the valid bits
       // and the writeback slots out of the replay pick.
-      wire slot_ok = ~noslot_q | ((~waiter_valid | (waiter_entry == index)) & (wb_free >= need_q));
+      wire slot_ok = ~noslot_q | (waiter_allow[index] & (wb_free >= need_q));
       wire parked_ready = (blocked_q == 16'd0) & (wb_block_q == 4'd0) & ~noway_q & slot_ok;
       wire miss_ready = (fetch_q == FETCH_NONE) & readouts_done & (inv_q == INV_NONE);
 
@@ -722,7 +732,30 @@ module l2_tracker (
     end
   end
 
-  // Invalidation stage, oldest first once its older responses have left
+  // Invalidation stages, oldest first once its older responses have left
+  // The pick is registered on its own and selects the victim line and presence a cycle later, because in one
+  // cycle the pick would fan out to every entry's line and mask right behind the age compare.
+  reg        inv_pick_valid;
+  reg [15:0] inv_picked;
+
+  assign inv_pick = oldest(inv_ready, older);
+  assign inv_load = ~inv_valid | inv_take;
+  assign inv_pick_load = ~inv_pick_valid | inv_load;
+
+  always @(posedge clk) begin
+    if (local_reset) begin
+      inv_pick_valid <= 1'b0;
+    end else if (inv_pick_load) begin
+      inv_pick_valid <= |inv_pick;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (inv_pick_load) begin
+      inv_picked <= inv_pick;
+    end
+  end
+
   reg [32:0] inv_pick_line;
   reg [15:0] inv_pick_mask;
   integer    invalidating;
@@ -731,25 +764,22 @@ module l2_tracker (
     inv_pick_line = 33'd0;
     inv_pick_mask = 16'd0;
     for (invalidating = 0; invalidating < 16; invalidating = invalidating + 1) begin
-      inv_pick_line = inv_pick_line | ({33{inv_pick[invalidating]}} & entry_victim_line[33*invalidating +: 33]);
-      inv_pick_mask = inv_pick_mask | ({16{inv_pick[invalidating]}} & entry_presence[16*invalidating +: 16]);
+      inv_pick_line = inv_pick_line | ({33{inv_picked[invalidating]}} & entry_victim_line[33*invalidating +: 33]);
+      inv_pick_mask = inv_pick_mask | ({16{inv_picked[invalidating]}} & entry_presence[16*invalidating +: 16]);
     end
   end
-
-  assign inv_pick = oldest(inv_ready, older);
-  assign inv_load = ~inv_valid | inv_take;
 
   always @(posedge clk) begin
     if (local_reset) begin
       inv_valid <= 1'b0;
     end else if (inv_load) begin
-      inv_valid <= |inv_pick;
+      inv_valid <= inv_pick_valid;
     end
   end
 
   always @(posedge clk) begin
     if (inv_load) begin
-      inv_entry <= encode16(inv_pick);
+      inv_entry <= encode16(inv_picked);
       inv_line <= inv_pick_line;
       inv_mask <= inv_pick_mask;
     end
@@ -758,27 +788,52 @@ module l2_tracker (
   // Writeback slot waiter
   // When the waiter leaves, the oldest other miss parked for slots takes over at the same edge, so no younger
   // miss can take the slots freed in between. The entry at T3 is left out because its state changes there.
-  // The tag pipeline reads the waiter in the next T3, so it is not delayed like the entries. NOSLOT implies
-  // a park of a valid op, and it selects at the last step between the two early candidates.
+  // The tag pipeline reads the waiter in the next T3, so it is not delayed like the entries. We register the
+  // waiter kept without the op at T3 and the one that a NOSLOT of that op makes, and the registered NOSLOT
+  // picks between them after the edge, which keeps the line compare out of the waiter registers.
   wire [15:0] update_bit = update_valid ? (16'd1 << update_entry) : 16'd0;
   wire [15:0] successor = oldest(slot_parked & ~update_bit, older);
   wire        waiter_leaves = update_valid & waiter_valid & (update_entry == waiter_entry);
-  wire        waiter_kept = waiter_leaves ? |successor : waiter_valid;
-  wire [3:0]  waiter_kept_entry = waiter_leaves ? encode16(successor) : waiter_entry;
-  wire [3:0]  waiter_parked_entry = waiter_valid ? waiter_entry : update_entry;
+  reg         waiter_kept;
+  reg  [3:0]  waiter_kept_entry;
+  reg  [3:0]  waiter_parked_entry;
 
-  // The entry is read only with the valid bit, so it needs no reset and NOSLOT meets a single select.
   always @(posedge clk) begin
     if (local_reset) begin
-      waiter_valid <= 1'b0;
+      waiter_kept <= 1'b0;
     end else begin
-      waiter_valid <= update_noslot | waiter_kept;
+      waiter_kept <= waiter_leaves ? |successor : waiter_valid;
+    end
+  end
+
+  // The entries are read only with the valid bit, so they need no reset
+  always @(posedge clk) begin
+    waiter_kept_entry <= waiter_leaves ? encode16(successor) : waiter_entry;
+    waiter_parked_entry <= waiter_valid ? waiter_entry : update_entry;
+  end
+
+  assign waiter_valid = outcome_noslot | waiter_kept;
+  assign waiter_entry = outcome_noslot ? waiter_parked_entry : waiter_kept_entry;
+
+  // Entries that the waiter lets reserve, all of them when there is none
+  // The slot checks read these one-hot copies of the two candidates, which keeps the entry compare and the
+  // late select out of every entry's replay condition.
+  reg [15:0] waiter_kept_allow;
+  reg [15:0] waiter_parked_allow;
+
+  always @(posedge clk) begin
+    if (local_reset) begin
+      waiter_kept_allow <= 16'hffff;
+    end else begin
+      waiter_kept_allow <= waiter_leaves ? (successor | {16{~|successor}}) : waiter_allow;
     end
   end
 
   always @(posedge clk) begin
-    waiter_entry <= update_noslot ? waiter_parked_entry : waiter_kept_entry;
+    waiter_parked_allow <= waiter_valid ? waiter_allow : update_bit;
   end
+
+  assign waiter_allow = outcome_noslot ? waiter_parked_allow : waiter_kept_allow;
 
   // Status
   // Valid entries counted from a copy one cycle behind, by an adder tree rather than a chain
