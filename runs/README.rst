@@ -114,6 +114,17 @@ final density overflow.
      - 15,115 (synthesis)
      - 479.4 x 239.8
 
+   * - trial-10
+     - 0e59774
+     - detailed placement
+     - -26.4
+     - -0.04
+     - not run
+     - 0.10
+     - not run
+     - 15,051 (synthesis)
+     - 479.1 x 239.5
+
    * - tree-1
      - a5ae6ce, flow d5327e8
      - detailed route, stopped at 60% of its first iteration
@@ -136,6 +147,6 @@ final density overflow.
      - 17,584 (after the tree)
      - 480.3 x 240.0
 
-Records: trial-1.rst to trial-9.rst, tree-1.rst, tree-2.rst. The tree runs took a trial netlist past
+Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.
