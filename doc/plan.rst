@@ -789,7 +789,7 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Standard cells
      - about 50,000
      - synthesis
-     - 106,161 at 8 lanes (trial-2), 96,736 at 4 lanes (trial-7)
+     - 106,161 at 8 lanes (trial-2), 95,768 at 4 lanes (trial-10)
    * - ``ATOMIC_LANES``
      - 4 to 8
      - synthesis
@@ -797,13 +797,13 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Cell area
      - 9,000 |um2| planned
      - synthesis, clock tree
-     - 15,115 |um2| after synthesis (trial-9), 17,584 |um2| after the tree
+     - 15,051 |um2| after synthesis (trial-10), 17,584 |um2| after the tree
        and repair (tree-2)
    * - Utilization and outline
      - 54%, 2:1
      - floorplan, clock tree
-     - 54.0% at floorplan, core 479.4 x 239.8 um (trial-9); 56.4% after the
-       tree (tree-2)
+     - 54.0% at floorplan, core 479.1 x 239.5 um, die 483.5 x 243.8 um
+       (trial-10, frozen RTL); 56.4% after the tree (tree-2)
    * - Floorplan and scan checks
      - all pass
      - placement
@@ -812,8 +812,8 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Worst setup slack at SS
      - -47 ps at first placement
      - placement, clock tree
-     - -77 ps placed (trial-9, -73 ps in a second run); -23.5 ps after the
-       tree and repair on the trial-5 netlist (tree-2)
+     - -26.4 ps placed, 2 endpoints (trial-10); -23.5 ps after the tree and
+       repair on the trial-5 netlist (tree-2)
    * - Insertion delay
      - 350 ps
      - clock tree
@@ -837,16 +837,22 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Read hit latency
      - 7 cycles
      - testbench
-     - 7 (commit 9b508d7)
+     - 7 (commit 0e59774)
    * - Hit throughput
      - 32 bytes per cycle
      - testbench
-     - 32 (commit 9b508d7)
+     - 32 (commit 0e59774)
 
 ``signoff run --only lock,design,bench,coverage,mutants`` passes at commit
-9b508d7: all 15 testbench runs, 100% of lines and branches, and the mutant
-bars. ``make -C model model`` passes, with each of its four runs under five
+0e59774: all 11 testbench runs, 100% of lines and branches, and every mutant
+caught. ``make -C model model`` passes, with each of its four runs under five
 minutes. Routing, GDS, power and drop analysis and the whole sign-off run have
-not been done, and RTL freeze is not declared.
+not been done.
+
+RTL freeze is declared at commit 0e59774, and every later RTL change needs a
+reason from a report, a review finding or a failing test. The frozen netlist
+has 15,051 |um2| of standard cells beside 46,935 |um2| of macros, so 54%
+utilization at 2:1 fixes a core of 479.1 x 239.5 um and, with the 2.16 um
+margin, a die of 483.5 x 243.8 um.
 Timing figures that involve the macros rest on their typical-only models and
 are estimates.

@@ -13,7 +13,7 @@ sign-off run are still to do.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and shift | slack >= 0 | placed WNS -77 ps, TNS -2.4 ns (ideal clocks; aim -47 ps); -23.5 ps after the tree and repair on trial 5 (placement parasitics) | trial-9 (9b508d7), tree-2 |
+| setup at SS, func and shift | slack >= 0 | placed WNS -26.4 ps, TNS -0.04 ns, 2 endpoints (ideal clocks; aim -47 ps); -23.5 ps after the tree and repair on trial 5 (placement parasitics) | trial-10 (0e59774), tree-2 |
 | hold, both modes and at FF | slack >= 0 | met in func at FF after repair with scan_en free, +5 ps margin (placement parasitics, not signed off) | tree-2 |
 | clock skew over flops and macro clock pins | 80 ps | 38.8 ps at SS, 53.1 ps at FF after repair, clock wires estimated as M5 (136 and 147 ps at the platform's wire estimate) | tree-2 |
 | insertion delay | 350 ps | 433.7 ps at SS, clock wires estimated as M5, not met | tree-2 |
@@ -22,10 +22,10 @@ sign-off run are still to do.
 | static IR drop per rail | 3% | not run | |
 | read hit latency | at most 7 cycles | 7 (`FIGURE hit_latency_cycles`) | bench workload, e4d2d5c |
 | hit throughput | 32 B per cycle | 32 (`FIGURE hit_bytes_per_cycle`) | bench workload, e4d2d5c |
-| utilization at freeze | 54% | 54.0% at floorplan, 56.4% after the tree, of a 480.3 x 240.0 um core (not frozen) | trial-5, tree-2 |
-| standard cells | about 50,000 | 96,736 at ATOMIC_LANES = 4 (106,161 at 8) | trial-7, trial-2 |
+| utilization at freeze | 54% | 54.0% of a 479.1 x 239.5 um core (die 483.5 x 243.8 um) at the frozen RTL; 56.4% after the tree on trial 5 | trial-10, tree-2 |
+| standard cells | about 50,000 | 95,768 at ATOMIC_LANES = 4 (106,161 at 8) | trial-10, trial-2 |
 | macro area | at least 46,935 um2 | 46,935 um2 | trial-3 |
-| bench, coverage and mutants | all runs pass, 90% lines and branches, 85% and 70% caught | 11 runs pass, 100% lines and branches, 30 of 30 and 20 of 20 caught | signoff --only lock,design,bench,coverage,mutants, e4d2d5c |
+| bench, coverage and mutants | all runs pass, 90% lines and branches, 85% and 70% caught | 11 runs pass, 100% lines and branches, 30 of 30 and 20 of 20 caught | signoff --only lock,design,bench,coverage,mutants, 0e59774 |
 | constraints before routing | signoff --early | lock, placement, exceptions, constrained, sdc pass | trial-2 database, 7b00410 |
 
 ## Test command
@@ -78,20 +78,17 @@ counterexamples fixed and each turned into a bench test), the full RTL with ever
 reference model and the self-checking testbench with coverage (100% of lines and branches) and mutants in CI, the
 four-state reset check in CI, the scan-shift simulation (17 chains, on the trial-4 placed netlist), the
 constraints of both modes, and the flow through placement on the planned floorplan with scan replacement and 17
-stitched chains, all of whose floorplan and scan checks pass.
+stitched chains, all of whose floorplan and scan checks pass. The placed netlist at 943 ps is within the aim of
+-47 ps at SS: -26.4 ps with two failing endpoints, the writeback reservation loop (trial-10, 0e59774). Trials 5
+to 9 landed between -73 and -123 ps, and placement moves one path by 40 to 60 ps between runs
+(runs/trial-8.rst), so the margin is thin.
 
 Open:
 
-- Placed setup timing at 943 ps is -77 ps (trial-9, -73 ps in a second run), after -84, -123 and -94 ps in
-  trials 5 to 7, against the aim of -47 ps before the clock tree. Between runs of nearly the same netlist one path moves by 40 to 60 ps. The T3
-  outcome into the tracker (slot waiter, outcome fields), request admission and the bank lanes take turns as the
-  worst group (runs/trial-7.rst). After the tree and repair, trial-5 reaches -23.5 ps (runs/tree-2.rst).
 - The clock tree misses its insertion limit: 433.7 ps at SS against 350 (tree-2, clock wires estimated as M5);
   its skew, 38.8 ps at SS and 53.1 ps at FF, is within the 80 ps limit on that estimate. The tree builder left
   five leaf clock-gate copies open on tree-2 (102 registers unclocked); the clock stage now reconnects such
   pins and the clock check fails on them, but the tree-2 database still has them.
-- Trial 8 (branch int8) placed the T3 and A1 timing changes at -117 ps, worse than trial 7, with groups that
-  the changes did not touch moving by up to 250 ps between runs (runs/trial-8.rst). Main keeps the trial-7 RTL.
 - Routing, GDS, power and IR analysis and the whole sign-off run have not been done. The trial-5 netlist with
   the new tree routes globally with no overflow (-70 ps setup and -11 ps hold at global route, tree-2); a
   detailed route of the trial-4 netlist was stopped. signoff/pending does not exist yet, because no whole run
@@ -99,4 +96,8 @@ Open:
 - The cell count is about twice the plan's estimate of 50,000, so `ATOMIC_LANES` is at its floor of 4.
 - The tag and data macros have only typical timing views, so every macro figure is an estimate (10% derate).
 - CI takes about 52 minutes, over the 20 minutes aimed at, most of it in synthesis and global placement.
-- RTL freeze is not declared.
+
+RTL freeze is declared at commit 0e59774. From there on every RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit. The frozen netlist (95,768 standard cells and 24
+macros, 15,051 um2 of cells and 46,935 um2 of macros) fixes a core of 479.1 x 239.5 um and a die of
+483.5 x 243.8 um at 54% and 2:1 (trial-10).
