@@ -246,6 +246,9 @@ dict for {net_name pin_names} $macro_nets {
     -buffer_name "macro_hold_$hold_cells" -net_name "macro_hold_net_$hold_cells"
   incr hold_cells
 }
+# The cells are tied to the supplies before they are made untouchable, since a later
+# global_connect leaves untouchable cells alone (861 of them had no supply on tree-2)
+global_connect
 set_dont_touch [get_cells macro_hold_*]
 puts "Macro input delay cells: $hold_cells"
 
