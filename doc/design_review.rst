@@ -132,7 +132,9 @@ the model runs in ``make -C model model``.
        assumption, the specification's limits set no macro power, and the plan
        says where the analysis is pessimistic.
      - first routed run: power/instances.tsv and the ir check
-     - open, no routed run yet (runs/tree-1.rst stopped in detailed route)
+     - open. The first routed run (runs/route-1.rst) gave no power figure,
+       because its workload fails on the final netlist, so the top-up is not
+       yet made
    * - R12
      - At FF the clock lead at the macro pins shrinks to 12 to 18 ps, and each
        macro input is about 24 ps short of its 50 ps hold. Two delay cells on
@@ -148,8 +150,10 @@ the model runs in ``make -C model model``.
        the SRAM clock pins sit at flop depth (485 to 502 ps against flops at
        476 to 516 ps at SS, runs/tree-1.rst). On the trial-5 netlist hold at
        FF was met after repair with 3,746 delay cells and 7,575 repair buffers,
-       4.6% of cell area (runs/tree-2.rst, placement parasitics). Open until a
-       routed run confirms it.
+       4.6% of cell area (runs/tree-2.rst, placement parasitics). The routed
+       run (runs/route-1.rst, no repair after global route) misses hold at FF
+       by 16.4 ps on 349 endpoints, the worst a bank register-to-register path,
+       and 127 of the delay cells exceed their load limit. Open.
    * - R13
      - Requests r0 to r3 to sector 0 of an uncached line were taken at edges 0
        to 3, with r2 a full write and r3 a read. r0 missed, r1 and r2 were

@@ -817,11 +817,12 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Insertion delay
      - 350 ps
      - clock tree
-     - 433.7 ps, clock wires estimated as M5 (tree-2)
+     - 414.2 ps on the routed database (route-1); 433.7 ps estimated with
+       M5 clock wires after the tree (tree-2)
    * - Skew over flops and macro clock pins
      - 80 ps
      - clock tree
-     - 38.8 ps at SS, 53.1 ps at FF, clock wires estimated as M5 (tree-2)
+     - 52.1 ps at SS, 65.8 ps at FF on the routed database (route-1)
    * - Hold-buffer share
      - under 10% of cell area
      - clock tree
@@ -833,7 +834,7 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Static IR drop
      - 3% per rail
      - routing
-     - not run
+     - not measured: no workload activity on the route-1 netlist
    * - Read hit latency
      - 7 cycles
      - testbench
@@ -846,8 +847,9 @@ Parasitics after placement and after the tree are estimates from placement.
 ``signoff run --only lock,design,bench,coverage,mutants`` passes at commit
 0e59774: all 11 testbench runs, 100% of lines and branches, and every mutant
 caught. ``make -C model model`` passes, with each of its four runs under five
-minutes. Routing, GDS, power and drop analysis and the whole sign-off run have
-not been done.
+minutes. A first pass (route-1, the trial-5 netlist) has been routed and
+streamed and has had a whole sign-off run, whose misses stand in
+signoff/pending. Power and drop analysis have not produced a figure.
 
 RTL freeze is declared at commit 0e59774, and every later RTL change needs a
 reason from a report, a review finding or a failing test. The frozen netlist

@@ -147,6 +147,17 @@ final density overflow.
      - 17,584 (after the tree)
      - 480.3 x 240.0
 
-Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst. The tree runs took a trial netlist past
+   * - route-1
+     - 0b17945, flow c94e71e
+     - GDS and the whole sign-off run (detailed route cut after 2 iterations)
+     - -123.6 at SS, func (sign-off)
+     - -28.8 (1,035 endpoints)
+     - -16.4 ps at FF, 349 endpoints
+     - 0 (global route)
+     - 8,240 (router), 357 shorts (sign-off)
+     - 17,584 (after the tree)
+     - 480.3 x 240.0
+
+Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst, route-1.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.

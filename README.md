@@ -4,22 +4,22 @@
 8-way set associative with 128 sets of 128-byte lines in four 32-byte sectors, takes one 32-byte request per cycle
 from the crossbar, answers a read hit in 7 cycles, and talks to its memory controller over a credit-based channel.
 The data sits in 16 fakeram7_256x256 macros in four banks and the tags in 8 fakeregfile_128x64 macros, one per
-way. The block is not signed off: it has been placed and given a clock tree, and routing, GDS and the whole
-sign-off run are still to do.
+way. The block is not signed off: a first pass has been routed and streamed and has had a whole sign-off run,
+whose misses are listed in signoff/pending.
 
-![Placed l2_slice, run trial-5](runs/trial-5.png)
+![Placed l2_slice, run trial-10](runs/trial-10.png)
 
 ## Targets and results
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and shift | slack >= 0 | placed WNS -26.4 ps, TNS -0.04 ns, 2 endpoints (ideal clocks; aim -47 ps); -23.5 ps after the tree and repair on trial 5 (placement parasitics) | trial-10 (0e59774), tree-2 |
-| hold, both modes and at FF | slack >= 0 | met in func at FF after repair with scan_en free, +5 ps margin (placement parasitics, not signed off) | tree-2 |
-| clock skew over flops and macro clock pins | 80 ps | 38.8 ps at SS, 53.1 ps at FF after repair, clock wires estimated as M5 (136 and 147 ps at the platform's wire estimate) | tree-2 |
-| insertion delay | 350 ps | 433.7 ps at SS, clock wires estimated as M5, not met | tree-2 |
+| setup at SS, func and shift | slack >= 0 | placed WNS -26.4 ps, TNS -0.04 ns, 2 endpoints (ideal clocks; aim -47 ps) at the frozen RTL; routed first pass -123.6 ps in func, met in shift (sign-off, no repair after global route) | trial-10 (0e59774), route-1 |
+| hold, both modes and at FF | slack >= 0 | -16.4 ps at FF, -5.9 at TT, -4.0 at SS in both modes, 349 endpoints at FF, no repair after routing (sign-off); met at FF after the tree on placement parasitics (+5 ps margin) | route-1, tree-2 |
+| clock skew over flops and macro clock pins | 80 ps | 52.1 ps at SS, 65.8 ps at FF on the routed database (extracted) | route-1 |
+| insertion delay | 350 ps | 414.2 ps at SS on the routed database, not met | route-1 |
 | hold buffers | under 10% of cell area | 4.58% (7,575 repair buffers and 3,461 macro input delay cells) | tree-2 |
 | SLVT cells | at most 25% | 0% (LVT and RVT only) | trial-5 |
-| static IR drop per rail | 3% | not run | |
+| static IR drop per rail | 3% | not measured: the workload fails on the route-1 netlist (open leaf clock gates), so sign-off has no activity | route-1 |
 | read hit latency | at most 7 cycles | 7 (`FIGURE hit_latency_cycles`) | bench workload, e4d2d5c |
 | hit throughput | 32 B per cycle | 32 (`FIGURE hit_bytes_per_cycle`) | bench workload, e4d2d5c |
 | utilization at freeze | 54% | 54.0% of a 479.1 x 239.5 um core (die 483.5 x 243.8 um) at the frozen RTL; 56.4% after the tree on trial 5 | trial-10, tree-2 |
@@ -89,10 +89,14 @@ Open:
   its skew, 38.8 ps at SS and 53.1 ps at FF, is within the 80 ps limit on that estimate. The tree builder left
   five leaf clock-gate copies open on tree-2 (102 registers unclocked); the clock stage now reconnects such
   pins and the clock check fails on them, but the tree-2 database still has them.
-- Routing, GDS, power and IR analysis and the whole sign-off run have not been done. The trial-5 netlist with
-  the new tree routes globally with no overflow (-70 ps setup and -11 ps hold at global route, tree-2); a
-  detailed route of the trial-4 netlist was stopped. signoff/pending does not exist yet, because no whole run
-  has listed the misses.
+- A first pass is routed and streamed (route-1: the trial-5 netlist with tree 2, detailed route cut after two
+  iterations at 8,240 violations) and has had a whole sign-off run in both modes, which is not signed off.
+  Its misses stand in signoff/pending: 102 registers left unclocked by five open leaf clock gates (equiv,
+  crossings, gate-level runs, and so no power or drop figure), 861 delay cells without supplies, 357 shorts,
+  slew on the scan enables of the gate copies, setup -123.6 ps at SS and hold -16.4 ps at FF without any
+  repair after global route. The gate-level run from all ones also found that ring_out_valid stays high into
+  the third cycle of a ring reset (RTL). The clock stage now reconnects open leaf gates and ties the delay
+  cells to the supplies; `make eco` is written but has not run. Static IR drop has not been measured.
 - The cell count is about twice the plan's estimate of 50,000, so `ATOMIC_LANES` is at its floor of 4.
 - The tag and data macros have only typical timing views, so every macro figure is an estimate (10% derate).
 - CI takes about 52 minutes, over the 20 minutes aimed at, most of it in synthesis and global placement.
