@@ -48,12 +48,12 @@ check-clock-bad:
 	grep -q "FAIL skew_core_clk_fast: .* at data_bank.0.[^ ]*/clk to " $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
 	grep -q "FAIL sinks: .* unclocked" $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
 
-# Timing ECO on the routed database, then the stock final report and GDS on its result
+# Timing ECO on the routed database by threshold-voltage swaps, which leave every cell and wire in
+# place, then the stock final report and GDS on its result
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/l2_slice/eco
 .PHONY: eco
 eco: finish
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route ECO_RESULTS_DIR=$(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 
@@ -106,7 +106,7 @@ ci:
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: eco
-	signoff run signoff/l2_slice.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS); run=$$?; \
+	signoff run signoff/l2_slice.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_ARGS); run=$$?; \
 	$(MAKE) check-clock DB=$(ECO_RESULTS)/6_final.odb; clock=$$?; \
 	$(MAKE) check-clock-bad DB=$(ECO_RESULTS)/6_final.odb; clock_bad=$$?; \
 	$(MAKE) scan-sim SCAN_DB=$(ECO_RESULTS)/6_final.odb; scan=$$?; \

@@ -23,17 +23,20 @@ export GDS_ALLOW_EMPTY = fake.*
 # Corners and threshold voltages
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLOCK_CELL_LIBS_SLOW)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(CLOCK_CELL_LIBS_FAST)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLVT_LIBS_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLVT_LIBS_FAST)
 export ASAP7_USE_VT = LVT RVT
 
 # The clock tree's buffers and leaf gates take their SLVT twins once the tree is built
-# (post_cts.tcl). Only the corner lists carry the SLVT buffer and sequential views, and the
-# Makefile bars every SLVT cell, so synthesis and repair never choose one.
-CLOCK_CELL_LIBS_SLOW = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
-CLOCK_CELL_LIBS_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
+# (post_cts.tcl), and the timing ECO swaps logic cells to faster twins (eco_vt.tcl). Only the
+# corner lists carry the SLVT views, and the Makefile bars every SLVT cell, so synthesis and
+# repair never choose one.
+SLVT_LIBS_SLOW = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+  $(foreach family,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_SLVT_SS_nldm_211120.lib.gz)
+SLVT_LIBS_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib \
+  $(foreach family,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_SLVT_FF_nldm_211120.lib.gz)
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export CLOCK_CELL_VT = SL
@@ -92,9 +95,12 @@ export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_TRUNK_STEP = 125
 # The tree is built from the trunk ends down to the leaf cells only, so its root nets are named.
-# Buffers 100 um apart on the upper levels take about 70 ps off the stock spacing.
+# Buffers 100 um apart on the upper levels take about 70 ps off the stock spacing. Clusters of up
+# to 24 leaf cells within 50 um leave one level fewer above them than clusters of 12 within 30 um
+# (depth 3 to 4 buffers below the root, not 4 to 5), and took the latest sink of the tree's
+# estimate from 373.1 to 357.3 ps on the placement of f558101.
 export CTS_ARGS = -clk_nets {core_clk_tree ring_clk_tree} -repair_clock_nets \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 100 -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export CTS_BALANCE_WINDOW = 40
 export CTS_BALANCE_ROUNDS = 6
@@ -105,6 +111,8 @@ export MACRO_HOLD_CELL = HB2xp67_ASAP7_75t_R
 # Distance of each delay cell from its macro pin's edge, past the 1 um row halo
 export MACRO_HOLD_OFFSET = 1.5
 export HOLD_SLACK_MARGIN = 5
+# The timing ECO on the routed database keeps these margins at both corners
+export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
