@@ -609,8 +609,12 @@ The tree is built in four steps (``flow/scripts/pre_cts.tcl`` and
 3. Trunk. Two BUFx24 on free sites carry the clock from the pin to the middle of
    the leaf cells, where the tree builder puts its root.
 4. Tree and balancing. The builder joins the leaf cells with BUFx24 to BUFx12f,
-   100 um apart on the upper levels, and clusters of 12 within 30 um at the
-   bottom. Every buffer and leaf gate of the tree is then swapped to its SLVT
+   100 um apart on the upper levels, and clusters of 12 leaf cells within 30 um
+   at the bottom. Clusters of 24 within 50 um (route 4) took a level off the
+   tree and 16 ps off its estimate, but their last level's nets each drove
+   about 11 cluster buffers over 190 um, and routed they gave 409.8 ps of
+   insertion and 102 ps of skew against the estimate's 362.2 and 38.7 ps
+   (runs/route-4.rst). Every buffer and leaf gate of the tree is then swapped to its SLVT
    twin, and a few rounds delay any branch that is more than 40 ps ahead of the
    latest leaf cell. The trunk and the tree's upper nets (35 nets) get wires of
    0.16 um on M6 and M7, the next width that the layers allow, with a fifth of
@@ -758,10 +762,24 @@ Threshold voltages
 ==================
 
 Synthesis maps to RVT and LVT cells, and LVT is unrestricted. SLVT is used for
-the clock tree's buffers and leaf gates (about 1,500 cells), and could be used
+the clock tree's buffers and leaf gates (about 1,700 cells), and could be used
 where setup repair needs it, on the long paths named below, up to 25% of the
-cells (about 12,500). The flow's repair is barred from SLVT, and only the setup
-repair of the ECO stage on the routed database may use it. Hold buffers are RVT.
+cells (about 28,000 of the routed block's cells). The flow's repair is barred from
+SLVT. Hold buffers are RVT.
+
+The timing ECO on the routed database (``flow/scripts/eco_vt.tcl``, ``make eco``)
+changes threshold voltages only. RVT, LVT and SLVT twins share footprint and
+pins, so a swap moves no cell and changes no wire, and the extracted parasitics
+of the routed design stay valid: each round is judged on them, read again after
+the swaps, and the slack the ECO reports is that of the database it writes. A
+cell on a setup path under 5 ps takes its next faster twin; a register does so
+only where its output keeps 20 ps of hold. A cell on a hold path under 5 ps at
+FF takes its next slower twin, and gives it back if it then sits on a setup
+path under 5 ps. The driver of a pin over its slew limit takes its next faster
+twin. Clock cells, clock gates, macros and the macros' input delay cells are
+left alone. The ECO that it replaced resized and buffered with the resizer and
+rerouted the changed nets, and judged them on placement estimates: on route 3 it
+reported +0.3 ps and gave -42.8 ps once routed and extracted.
 
 Timing budgets
 ==============

@@ -95,12 +95,13 @@ export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_TRUNK_STEP = 125
 # The tree is built from the trunk ends down to the leaf cells only, so its root nets are named.
-# Buffers 100 um apart on the upper levels take about 70 ps off the stock spacing. Clusters of up
-# to 24 leaf cells within 50 um leave one level fewer above them than clusters of 12 within 30 um
-# (depth 3 to 4 buffers below the root, not 4 to 5), and took the latest sink of the tree's
-# estimate from 373.1 to 357.3 ps on the placement of f558101.
+# Buffers 100 um apart on the upper levels take about 70 ps off the stock spacing. Clusters are
+# 12 leaf cells within 30 um. Clusters of 24 within 50 um took a level off the tree and 16 ps off
+# its estimate, but left the last level's nets driving 11 cluster buffers over 190 um: routed, one
+# such wire took 63 ps against the estimate's 21, and route 4 came out at 409.8 ps of insertion
+# and 102 ps of skew against the estimate's 362.2 and 38.7 (runs/route-4.rst).
 export CTS_ARGS = -clk_nets {core_clk_tree ring_clk_tree} -repair_clock_nets \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 100 -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export CTS_BALANCE_WINDOW = 40
 export CTS_BALANCE_ROUNDS = 6
