@@ -132,13 +132,14 @@ the model runs in ``make -C model model``.
        assumption, the specification's limits set no macro power, and the plan
        says where the analysis is pessimistic.
      - first routed run: power/instances.tsv and the ir check
-     - open. On the routed frozen netlist (runs/route-2.rst) the workload
+     - passed. On the routed frozen netlist (runs/route-2.rst) the workload
        gives 129.5 mW with the data macros' top-up, and sign-off's drop on VDD
        is 3.02% against 3%. The
        top-up from power/instances.tsv is in that record. After the grid fix
        our estimate on route 3 reads 2.28% with the worst point over a tag
-       macro (runs/route-3.rst); sign-off has not yet judged a database with
-       the fix
+       macro (runs/route-3.rst). Passed on route 4: sign-off reads VDD 2.36%
+       and VSS 2.47% at 130.1 mW on the workload, the worst points over tag
+       macros, whose Liberty power stays pessimistic (runs/route-4.rst)
    * - R12
      - At FF the clock lead at the macro pins shrinks to 12 to 18 ps, and each
        macro input is about 24 ps short of its 50 ps hold. Two delay cells on
@@ -151,7 +152,7 @@ the model runs in ``make -C model model``.
        the whole wire to the macros and broke the slew limit.
      - clock tree at FF: macro clock latency, min path to wd_in, hold-buffer
        share
-     - open. The delay cells are in the flow (3,834 nets on the trial-4
+     - passed on route 4, see the end of this entry. The delay cells are in the flow (3,834 nets on the trial-4
        database, 1.6% of cell area, after repair design split some nets), and
        the SRAM clock pins sit at flop depth (485 to 502 ps against flops at
        476 to 516 ps at SS, runs/tree-1.rst). On the trial-5 netlist hold at
@@ -167,8 +168,13 @@ the model runs in ``make -C model model``.
        (runs/route-2.rst). On route 3 the SRAM clock pins sit inside the
        flops' spread (skew 51.2 ps), the macro input paths lost setup margin
        instead, and hold is -7.5 ps routed and -2.9 ps after one ECO round
-       and its detailed route (runs/route-3.rst, the flow's report). Open until an
-       ECO database passes sign-off.
+       and its detailed route (runs/route-3.rst, the flow's report). On the
+       route-4 ECO database sign-off finds every macro input pin met at FF
+       (the worst +7.5 ps at a data macro's wd_in[1]), with 5.48% of cell area
+       in hold cells; its 915 hold misses at FF are register scan-in and data
+       pins behind a tree skew of 102 ps (runs/route-4.rst). The macro-input
+       case of this row has passed; hold as a whole is open in
+       signoff/pending.
    * - R13
      - Requests r0 to r3 to sector 0 of an uncached line were taken at edges 0
        to 3, with r2 a full write and r3 a read. r0 missed, r1 and r2 were

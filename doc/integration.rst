@@ -15,10 +15,10 @@ What the slice does at its ports is specified in the interface specification
 those to place and connect it.
 
 The block is not signed off yet. Every measured figure below names the run
-that produced it. At present that is route-2, the routed frozen netlist
-without the timing ECO (``runs/route-2.rst``). The final database will come
-from ``make eco``, and ``make views`` then rewrites the clock report from it,
-so the route-2 figures here are to be replaced by that run's.
+that produced it. The latest is route-4, ``make signoff`` on a clean clone of
+1113863, whose ECO database the views below were built from
+(``runs/route-4.rst``). Its clock tree came out with 102 ps of skew and has been
+changed since (3528cde), so its clock figures will change with the next run.
 
 .. figure:: ../runs/route-2-floorplan.png
 
@@ -388,10 +388,10 @@ feeds the slice more sparsely than this will see a larger drop inside it.
 The specification allows 3% static drop on each rail, 21 mV at 0.7 V, and the
 slice takes all of it from its feed points down. The drop in the chip's grid,
 bumps and package up to those points is on top of it and must be budgeted at
-the chip level. On route-2, sign-off measures 129.5 mW on the workload, VDD
-3.02% (21.2 mV) at the root buffer of the ``core_clk`` tree and VSS 2.56%
-(17.9 mV), so VDD misses the slice's share by 0.02 points at one local point
-(``signoff/pending``).
+the chip level. On route-4, sign-off measures 130.1 mW on the workload, VDD
+2.36% (16.5 mV) and VSS 2.47% (17.3 mV), both worst over tag macros, whose
+Liberty power is pessimistic. On route-2, before the channels' rails got their
+straps, VDD was 3.02% at the root buffer of the ``core_clk`` tree.
 
 Address and other requirements
 ==============================
@@ -413,8 +413,8 @@ estimates:
   and skew of ``core_clk``, because the views give the macros no clock-tree
   latency of their own
 * every sign-off slack on a path that starts or ends at a macro
-* the hold-buffer share, 4.85% of the cell area and 11,448 of 114,075 cells
-  (10.0%) on route-2, because 5,408 of those cells are the delay cells at the
+* the hold-buffer share, 5.48% of the cell area and 13,155 of 116,506 cells
+  (11.3%) on route-4, because 5,408 of those cells are the delay cells at the
   macro inputs, sized for the views' 50 ps hold time
-* the power and the drop, whose macro part (about 95 of the 129.5 mW) comes
-  from the typical Liberty
+* the power and the drop, whose macro part (95.4 of the 130.1 mW on route-4)
+  comes from the typical Liberty

@@ -893,32 +893,38 @@ Parasitics after placement and after the tree are estimates from placement.
      - -26.4 ps placed, 2 endpoints (trial-10); -14.9 ps after the tree,
        -14.4 ps at global route, -39.4 ps routed and extracted at sign-off,
        83 endpoints, no ECO (route-2); -52.7 ps routed and -42.8 ps after
-       one ECO round and its detailed route (route-3, the flow's report)
+       one ECO round and its detailed route (route-3, the flow's report);
+       -71.0 ps routed and -28.7 ps on the ECO database at sign-off
+       (route-4)
    * - Insertion delay
      - 350 ps
      - clock tree
      - 368.8 ps routed at an SRAM clock pin (route-2); 359.8 ps routed at a
-       tracker flop, 357.1 ps estimated after the tree (route-3)
+       tracker flop, 357.1 ps estimated after the tree (route-3); 409.8 ps
+       routed against 362.2 ps estimated, with clusters of 24 leaf cells
+       (route-4)
    * - Skew over flops and macro clock pins
      - 80 ps
      - clock tree
      - 61.8 ps at SS, 58.3 ps at FF routed (route-2); 51.2 ps and 50.9 ps
-       (route-3)
+       (route-3); 102.3 ps and 99.2 ps (route-4)
    * - Hold-buffer share
      - under 10% of cell area
      - clock tree
      - 4.85% routed, 6,040 repair buffers and 5,408 macro input delay cells
-       (route-2); 4.92% routed (route-3)
+       (route-2); 4.92% routed (route-3); 5.48% (route-4)
    * - SLVT share
      - at most 25% of cells
      - routing
-     - 1.3%, the clock buffers and leaf gates (route-2); 1.5% (route-3)
+     - 1.3%, the clock buffers and leaf gates (route-2); 1.5% (route-3);
+       1.6% after the threshold-voltage ECO (route-4)
    * - Static IR drop
      - 3% per rail
      - routing
      - VDD 3.02%, VSS within the limit, at 129.5 mW on the workload
        (route-2 sign-off); VDD 2.28% and VSS 2.39% by ``make ir-estimate``
-       on the routed route-3 database, not signed off
+       on the routed route-3 database; VDD 2.36% and VSS 2.47% at 130.1 mW
+       (route-4 sign-off)
    * - Read hit latency
      - 7 cycles
      - testbench
@@ -937,7 +943,11 @@ routed to no violation and streamed (route-2), and its sign-off misses stand
 in signoff/pending (runs/route-2.rst). Route 3 routed the frozen netlist again
 with the tree, grid and ECO changes of runs/tree-3.rst and runs/route-3.rst and
 was measured with the project's own scripts. Its rows reach 0.5 um into the
-macro keep-out, so the next run starts again from the floorplan.
+macro keep-out. Route 4 is ``make signoff`` on a clean clone of 1113863: it
+routes clean and passes DRC, LVS and the drop limit, and fails on hold, setup,
+port skew and slew, and in the project's clock check on skew and insertion,
+most of it from its tree's clusters of 24 leaf cells (runs/route-4.rst), which
+3528cde takes back.
 
 RTL freeze is declared at commit 0e59774, and every later RTL change needs a
 reason from a report, a review finding or a failing test. The frozen netlist

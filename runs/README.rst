@@ -191,6 +191,18 @@ final density overflow.
      - 17,362 (routed)
      - 479.1 x 239.5
 
-Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst, tree-3.rst, route-1.rst, route-2.rst, route-3.rst. The tree runs took a trial netlist past
+   * - route-4
+     - 0e59774, flow 1113863, ``make signoff`` on a clean clone
+     - GDS, the ECO (threshold-voltage swaps), the whole sign-off run and the own checks
+     - -71.0 routed (flow's extraction); -28.7 on the ECO database
+     - -3.583 routed; -0.056 on the ECO database
+     - -49.7 ps routed; -41.2 ps on the ECO database (clock skew 102 ps)
+     - 0 (global route)
+     - 0 (router)
+     - 17,488 (routed)
+     - 479.1 x 239.5
+
+Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst, tree-3.rst, route-1.rst, route-2.rst, route-3.rst,
+route-4.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.

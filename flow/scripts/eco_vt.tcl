@@ -142,6 +142,16 @@ proc swap { inst twin } {
   $inst swapMaster [[ord::get_db] findMaster $twin]
 }
 
+# The next faster twin, where there is one
+proc speed_up { inst } {
+  set twin [vt_twin [[$inst getMaster] getName] 1]
+  if { $twin == "" } {
+    return 0
+  }
+  swap $inst $twin
+  return 1
+}
+
 # A swap drops the extracted parasitics of the cell's nets, and the timer then sees them unloaded
 # (route 3: -790 ps after the first round). Each round is therefore judged after the extraction
 # is read again.
@@ -159,9 +169,7 @@ proc setup_round { } {
     if { [sequential $inst] && [get_property $pin slack_min] < 2 * $hold_margin + 10 } {
       continue
     }
-    set twin [vt_twin [[$inst getMaster] getName] 1]
-    if { $twin != "" } {
-      swap $inst $twin
+    if { [speed_up $inst] } {
       incr count
     }
   }
@@ -169,48 +177,62 @@ proc setup_round { } {
   return $count
 }
 
-# Hold, on the fast corner's violators: their cells take their next slower twin, and each of
-# those that then sits on a setup path below the margin takes its speed back
+# Hold, on the fast corner's violators: their cells take their next slower twin. A slowed cell that
+# then sits on a setup path under the margin, in that round or a later one, takes its speed back and
+# is not slowed again. On route 4 a register slowed in one round launched the worst setup path of
+# the result (-28.7 ps), because only the cells slowed in the same round were looked at.
+set hold_slowed [dict create]
+set hold_kept [dict create]
+proc give_back_for_setup { } {
+  global setup_margin hold_slowed hold_kept
+  set restored 0
+  set setup_ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 20000 \
+                    -endpoint_path_count 3]
+  foreach found [path_instances $setup_ends] {
+    set name [[lindex $found 0] getName]
+    if { [dict exists $hold_slowed $name] } {
+      lassign [dict get $hold_slowed $name] inst master
+      swap $inst $master
+      dict unset hold_slowed $name
+      dict set hold_kept $name 1
+      incr restored
+    }
+  }
+  if { $restored > 0 } {
+    read_parasitics
+  }
+  return $restored
+}
+
 proc hold_round { } {
-  global setup_margin hold_margin
+  global hold_margin hold_slowed hold_kept
   set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 20000 \
               -endpoint_path_count 1 -sort_by_slack]
-  set slowed [dict create]
+  set count 0
   foreach found [path_instances $ends] {
     set inst [lindex $found 0]
-    if { ![swappable $inst] } {
+    if { ![swappable $inst] || [dict exists $hold_kept [$inst getName]] } {
       continue
     }
     set master [[$inst getMaster] getName]
     set twin [vt_twin $master -1]
     if { $twin != "" } {
-      dict set slowed [$inst getName] [list $inst $master]
+      if { ![dict exists $hold_slowed [$inst getName]] } {
+        dict set hold_slowed [$inst getName] [list $inst $master]
+      }
       swap $inst $twin
+      incr count
     }
   }
-  if { [dict size $slowed] == 0 } {
+  if { $count == 0 } {
     puts "ECO hold: [llength $ends] endpoints below $hold_margin ps, no cell to slow"
     return 0
   }
   read_parasitics
-  set restored 0
-  set setup_ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 20000 \
-                    -endpoint_path_count 1]
-  foreach found [path_instances $setup_ends] {
-    set name [[lindex $found 0] getName]
-    if { [dict exists $slowed $name] } {
-      lassign [dict get $slowed $name] inst master
-      swap $inst $master
-      dict unset slowed $name
-      incr restored
-    }
-  }
-  puts "ECO hold: [llength $ends] endpoints below $hold_margin ps, [dict size $slowed] cells slower,\
+  set restored [give_back_for_setup]
+  puts "ECO hold: [llength $ends] endpoints below $hold_margin ps, $count cells slower,\
     $restored given back for setup"
-  if { $restored > 0 } {
-    read_parasitics
-  }
-  return [dict size $slowed]
+  return [expr { $count - $restored }]
 }
 
 # Slew: the driver of each pin over its limit takes its next faster twin, which drives harder
@@ -244,12 +266,8 @@ proc slew_round { } {
   }
   set count 0
   dict for {name inst} $drivers {
-    if { [swappable $inst] } {
-      set twin [vt_twin [[$inst getMaster] getName] 1]
-      if { $twin != "" } {
-        swap $inst $twin
-        incr count
-      }
+    if { [swappable $inst] && [speed_up $inst] } {
+      incr count
     }
   }
   puts "ECO slew: $pins pins over their limit, $count drivers faster"
