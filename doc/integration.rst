@@ -20,15 +20,15 @@ that produced it. The latest is route-4, ``make signoff`` on a clean clone of
 (``runs/route-4.rst``). Its clock tree came out with 102 ps of skew and has been
 changed since (3528cde), so its clock figures will change with the next run.
 
-.. figure:: ../runs/route-2-floorplan.png
+.. figure:: ../runs/route-4-floorplan.png
 
-   Floorplan of route-2, routing left out. Macros are light green, with every
+   Floorplan of route-4, routing left out. Macros are light green, with every
    second tag macro tinted darker to show the edges of the two stacks of four.
    Cells are coloured by unit: request, response and invalidation ports
    yellow, data banks cyan, tag pipeline, tracker and pipeline control
    magenta, memory port red, and the ring node, register block and reset
    synchronizers orange. Repair and clock buffers are grey. Made with
-   ``make floorplan-image DB=... IMAGE_PNG=runs/route-2-floorplan.png``.
+   ``make floorplan-image DB=... IMAGE_PNG=runs/route-4-floorplan.png``.
 
 Views
 =====
@@ -38,10 +38,10 @@ Views
 (``build/flow/results/asap7/l2_slice/eco``). The folder must hold
 ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``, and the target
 stops with the name of the first file that is missing. It does not run the
-flow. On route-2 it takes about 7 minutes in three OpenROAD sessions, one
-after the other, each under 4 GB. The clock check's own verdict does not stop
-the target, because route-2 misses the insertion delay, but the target fails
-when the check does not run to its end or writes no report.
+flow. On route-4's ECO database it took 4.5 minutes in three OpenROAD
+sessions, one after the other, each under 4 GB. The clock check's own verdict
+does not stop the target, because route-4 misses skew and insertion delay, but
+the target fails when the check does not run to its end or writes no report.
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +162,8 @@ registers. The chip's clock tree should therefore reach the slice's clock pins
 earlier than the crossbar's and the memory controller's registers by the mean
 latency in the table, taken at SS, where setup is closed. The FF row is the
 one to use for hold at the fast corner. The latest sink is the insertion
-delay, which the specification limits to 350 ps and which route-2 misses by
-18.8 ps at an SRAM clock pin (``signoff/pending``).
+delay, which the specification limits to 350 ps and which route-4 misses by
+59.8 ps at a flop (route-2 by 18.8 ps, route-3 by 9.8 ps; ``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -177,37 +177,38 @@ delay, which the specification limits to 350 ps and which route-2 misses by
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 326.4
-     - 307.0
-     - 368.8 (an SRAM clock pin)
-     - 61.8
+     - 352.9
+     - 307.5
+     - 409.8 (a fill-buffer flop)
+     - 102.3
    * - ``core_clk``
      - FF
-     - 232.8
-     - 213.4
-     - 271.7
-     - 58.3
+     - 260.1
+     - 215.2
+     - 314.5
+     - 99.2
    * - ``ring_clk``
      - SS
-     - 100.8
-     - 99.8
-     - 101.9
-     - 2.1
+     - 100.9
+     - 99.3
+     - 102.5
+     - 3.2
    * - ``ring_clk``
      - FF
-     - 64.9
-     - 63.8
-     - 66.2
-     - 2.4
+     - 65.3
+     - 63.6
+     - 67.1
+     - 3.5
 
-These are route-2 figures from the clock report, with extracted parasitics,
+These are route-4 figures from the clock report, with extracted parasitics,
 taken as the midpoint of the early and late arrival so that the 5% OCV derate
 drops out. The latency of every macro clock pin and its offset from the mean
 of the flops are listed in ``clock_report.txt``. The clock report includes the
 delay of the ``BUFx2_ASAP7_75t_R`` that the SDC puts on each clock pin, while
 the Liberty models start from an ideal edge at the pin. Their clock-tree paths
-for a rising ``core_clk`` are therefore 3 to 22 ps shorter, 285.2 to 358.9
-ps at SS and 202.7 to 268.8 ps at FF (route-2).
+for a rising ``core_clk`` are therefore shorter: 286.3 to 403.8 ps at SS and
+203.9 to 315.3 ps at FF (route-4). On route-2, whose skew was within its limit,
+the clock report gave 326.4 ps of mean at SS and 61.8 ps of skew.
 
 Port budgets
 ============
@@ -313,7 +314,7 @@ both clocks run at 100 MHz (10 ns).
 
    * - Chains
      - Clock
-     - Flops in each chain (route-2)
+     - Flops in each chain (route-4)
    * - 0, 2, 4, 6, 9, 11, 13
      - ``core_clk``
      - 1,375
@@ -327,7 +328,7 @@ both clocks run at 100 MHz (10 ns).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and all 22,105 scan
 flops are on a chain. A full load of the longest chain takes 1,376 shifts,
 13.8 us at 100 MHz. ``make scan-sim`` shifts a pattern through all 17 chains
-of the route-2 netlist without a mismatch.
+of the route-4 final netlist without a mismatch.
 
 Power
 =====
