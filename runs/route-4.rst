@@ -295,6 +295,24 @@ four-state reset check passes, its bad copy failing.
 A second sign-off run on the same ECO database, with signoff/pending rewritten for route 4 (the
 stale rows of IR, output setup and clock slew taken out), checks that the rows now match.
 
+Views
+-----
+
+``make views`` in the same clone built every hand-off view from the ECO database in 4 min 32 s
+(peak 3.9 GB): the GDS, the LEF, the SS and FF Liberty, the netlist, the SPEF links, both modes'
+SDC and the clock report. Excerpt of the clock report:
+
+.. code-block:: text
+
+   clock      corner  sinks mean_flop       min       max      skew  flop_skew
+   core_clk   slow    22041     352.9     307.5     409.8     102.3      102.3
+   core_clk   fast    22041     260.1     215.2     314.5      99.2       99.2
+   ring_clk   slow       96     100.9      99.3     102.5       3.2        3.2
+   ring_clk   fast       96      65.3      63.6      67.1       3.5        3.5
+
+The Liberty models carry core_clk clock-tree paths of 286.3 to 403.8 ps at SS and 203.9 to
+315.3 ps at FF.
+
 CI: ``.ci/run`` on a clean clone of 1113863 with an empty HOME passed in 13 min 22 s.
 
 Route 5 (3528cde, clusters of 12 within 30 um on route 4's placement) was started after route 4's
