@@ -227,8 +227,11 @@ under the 5 ps margin: the scan paths behind the skew above have only hold buffe
 already RVT. The hold rounds also cost setup: the register pipe_ctrl.op_entry[0], slowed to RVT,
 launches the worst setup path of the ECO database (-28.7 ps at tag_pipe.t2_blocked). The script
 gives a slowed cell back only when a setup path through it is under the margin in the round that
-slowed it; how this path fell under the margin later has not been traced. That is a fault of
-eco_vt.tcl, open.
+slowed it; how this path fell under the margin later has not been traced. b32c758 gives a slowed
+cell back whenever a setup path through it is under the margin in any later round, and does not
+slow it again. That version, run again on route 3's routed database (6 threads, 12.0 min, 14.1 GB),
+gave the same result as above (setup +3.2 ps, hold +0.2 ps, 2,044 cells), with no cell given back
+and slowed again from round to round; it has not run on route 4's database.
 
 Sign-off
 --------

@@ -118,8 +118,9 @@ Open (signoff/pending, runs/route-4.rst):
   and judges every round on the extracted parasitics, so its figures are those of the database it writes. On
   route-3 it went from -52.7 to +3.2 ps with hold at +0.2 ps; on route-4 from -71.0 to -10.7 ps, and then
   its hold rounds slowed a register that launches the worst setup path (-28.7 ps). The script now gives a
-  slowed cell back whenever a setup path through it falls under the margin in any later round; that change
-  has not yet run on a whole database.
+  slowed cell back whenever a setup path through it falls under the margin in any later round; run again on
+  route-3's routed database it gave the same +3.2 ps and +0.2 ps in 12 minutes, and has not yet run on
+  route-4's.
 - Slew: one pin at SS and five at FF over 320 ps, whose drivers the ECO's slew rounds did not bring under
   the limit.
 - Much of bank 0's and bank 3's logic is placed in the channels of banks 1 and 2 (the floorplan picture), so
