@@ -295,8 +295,17 @@ and utilization (56.6%). Its bad copy fails as it must. The scan shift passes th
 chains of the final netlist (16 of 1,375 or 1,376 flops and one of 96) without a mismatch, and the
 four-state reset check passes, its bad copy failing.
 
-A second sign-off run on the same ECO database, with signoff/pending rewritten for route 4 (the
-stale rows of IR, output setup and clock slew taken out), checks that the rows now match.
+A second whole sign-off run on the same ECO database, with the signoff/pending of b32c758, which is
+rewritten for route 4 (the stale rows of IR, output setup and clock slew taken out; 6 cores, about
+41 min), gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN l2_slice (not signed off): 26 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+so every failing item stands under a pending row. The lock comparison and the record check
+(runs/signoff.csv, 18 of 18 figures) pass in it as well.
 
 Views
 -----
