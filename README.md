@@ -10,7 +10,8 @@ way.
 on a clean clone of commit 1113863 with an empty build folder (3 h 14 min on this machine): the frozen netlist
 routes clean, passes DRC, LVS, the bench at gate level, equivalence and the static drop limit, and gives
 SIGNOFF FAIL on hold at FF, setup by 28.7 ps on two endpoints, port skew, a few slew pins and the clock tree's
-skew and insertion (runs/route-4.rst). Every miss stands in signoff/pending with its figure and cause. The
+skew and insertion (runs/route-4.rst). Every miss stands in signoff/pending with its figure and cause, and
+with those rows a second sign-off run on the same database gives SIGNOFF OPEN (26 checks pass). The
 clock-tree setting of that run is taken back in 3528cde, which has not been routed yet.
 
 ![Floorplan of route-4: the 24 macros, the channels and the cells by unit](runs/route-4-floorplan.png)
