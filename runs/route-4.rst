@@ -328,6 +328,9 @@ The Liberty models carry core_clk clock-tree paths of 286.3 to 403.8 ps at SS an
 CI: ``.ci/run`` on a clean clone of 1113863 with an empty HOME passed in 13 min 22 s.
 
 Route 5 (3528cde, clusters of 12 within 30 um on route 4's placement) was started after route 4's
-detailed route and stopped in its global route for lack of time (the router was in its 20th
-overflow pass after 22 minutes). Its tree's estimate: insertion 369.6 ps, skew 38.4 ps at SS and
-45.0 ps at FF, hold buffers 4.84%.
+detailed route. Its tree's estimate: insertion 369.6 ps, skew 38.4 ps at SS and 45.0 ps at FF,
+hold buffers 4.84%. Its global route was stopped twice for lack of time. The second attempt ran 30
+overflow passes, dropped the wide rule of clknet_4_14__leaf_core_clk_tree (GRT-0273) as route 3 had
+done for another net of that level, and was in its second series of passes after 38 minutes. With
+clusters of 12, the wide wires of the level above the clusters congest global routing (48 minutes in
+the router on route 3, 7 on route 4).
