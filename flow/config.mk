@@ -103,7 +103,7 @@ export CTS_TRUNK_STEP = 125
 export CTS_ARGS = -clk_nets {core_clk_tree ring_clk_tree} -repair_clock_nets \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 100 -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-export CTS_SPLIT_LOADS = 0
+export CTS_SPLIT_LOADS = 8
 export CTS_BALANCE_WINDOW = 40
 export CTS_BALANCE_ROUNDS = 6
 export CTS_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L

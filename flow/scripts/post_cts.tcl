@@ -57,8 +57,9 @@ proc centre { iterms } {
 # with CTS_SPLIT_LOADS loads or more is cut at the median of its wider spread, and each half
 # gets a driver of the same size at its centre, both fed by the level above. 0 leaves the
 # level as built. On route 4's placement, 8 took the tree's estimate from 369.6 to 362.6 ps and
-# its delay buffers from 730 to 396, but the wire moved up to the level above, and the split
-# has not been routed.
+# its delay buffers from 730 to 396, but the wire moved up to the level above. On route 6 the
+# last-level net clknet_4_10 (12 loads over 80 by 65 um) took 56 ps of wire and 180 ps of slew
+# routed, against 31 and 101 on the estimate, so route 7 splits at 8.
 set split_nets 0
 foreach net [$block getNets] {
   if { ![string match "clknet_*__leaf_core_clk_tree" [$net getName]] } {

@@ -71,14 +71,44 @@ proc sink_location { iterm } {
   list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
-# Splits the sinks in two along their longer side until each group fits a leaf in count, span and load
+# Macros lie across a group when one spans the group's box in x or in y and overlaps it in the
+# other. Leaf nets route below the macros' obstructions, so such a net goes round the macro: on
+# route 6, three data_bank[2] read-gate registers in the channels on both sides of a 33 um macro
+# took 108 um of M2 to M5 wire on a 37 um span, 33 ps of wire and 99 ps of clock slew at TT,
+# against 6 ps on the tree's estimate.
+set ::macro_boxes [lmap inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    continue
+  }
+}]
+proc across_macro { xs ys } {
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if { ($x0 < $mx0 && $x1 > $mx1 && $y0 < $my1 && $y1 > $my0)
+         || ($y0 < $my0 && $y1 > $my1 && $x0 < $mx1 && $x1 > $mx0) } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Splits the sinks in two along their longer side until each group fits a leaf in count, span
+# and load, with no macro across it
 proc split_sinks { sinks groups } {
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
   if { $groups <= 1 } {
-    if { [llength $sinks] < 2 || ($width + $height <= $::leaf_span && [leaf_load $sinks] <= $::leaf_load_limit) } {
+    if { [llength $sinks] < 2 || ($width + $height <= $::leaf_span && [leaf_load $sinks] <= $::leaf_load_limit
+                                  && ![across_macro $xs $ys]) } {
       return [list $sinks]
     }
     set groups 2
