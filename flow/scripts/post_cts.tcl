@@ -257,6 +257,7 @@ puts "Clock delay buffers: $delay_buffers"
 # Estimated parasitics keep the minimum width, so the gain shows only once routed and extracted.
 create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 set trunk_nets 0
+set cleared_nets 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -266,9 +267,14 @@ foreach net [$block getNets] {
        || ($driver != "" && [regexp {_trunk_[0-9]+$|^clkbuf_[0-9]} [$driver getName]]) } {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
+  } elseif { [$net getNonDefaultRule] != "NULL" } {
+    # A delay buffer inserted on an upper net takes over its rule with a wire of no length, and
+    # global route stopped on one such net with a negative edge usage (GRT-0228, route 7)
+    $net setNonDefaultRule NULL
+    incr cleared_nets
   }
 }
-puts "Clock nets on wide wires: $trunk_nets"
+puts "Clock nets on wide wires: $trunk_nets, rules taken off short nets: $cleared_nets"
 
 # Timing after the tree, against port budgets that follow it
 set ::clock_tree_built 1
