@@ -19,7 +19,11 @@ The block is not signed off: release 1.0 carries the misses listed in
 it. The release run is route-6, ``make signoff`` on a clean clone of 044ba3f,
 whose ECO database the views below were built from (``runs/route-6.rst``). Its
 clock tree came out with 86.6 ps of skew and 398.2 ps of insertion delay at SS,
-both over their limits.
+both over their limits. A later run, route-7 (flow 47e5c67, ``runs/route-7.rst``),
+is not a release: on its ECO database skew is 66.1 ps and clock slew, slew and
+port skew pass, and setup (-10.9 ps on 2 endpoints), hold at FF (-5.8 ps on 26
+endpoints) and insertion delay (392.8 ps) miss. The views and figures below are
+route-6's.
 
 .. figure:: ../runs/route-6-floorplan.png
 

@@ -598,7 +598,11 @@ The tree is built in four steps (``flow/scripts/pre_cts.tcl`` and
    of its clock gate (ICGx5) where the clock is gated, or a BUFx6f where it runs
    free. The load counts the sinks' pin capacitance and a Steiner estimate of
    the net, and a group over it is split (route 2 had leaves of 24 tracker
-   flops at 63.5 ps of slew at TT). The RTL has 73 clock gates, some of which
+   flops at 63.5 ps of slew at TT). A group with a macro across it (one that
+   spans the group in x or in y) is split as well: leaf nets route under the
+   macros' obstructions, and on route 6 three read-gate registers in the
+   channels on both sides of a 33 um data macro took 108 um of wire, 33 ps of
+   it and 99 ps of clock slew at TT (runs/route-7.rst). The RTL has 73 clock gates, some of which
    serve over 300 flops. Copied down to the leaves, gated and free registers
    end at the same depth, and the tree builder sees only about 1,500 leaf cells
    instead of a gate tree with subtrees that it would balance against the free
@@ -614,15 +618,18 @@ The tree is built in four steps (``flow/scripts/pre_cts.tcl`` and
    tree and 16 ps off its estimate, but their last level's nets each drove
    about 11 cluster buffers over 190 um, and routed they gave 409.8 ps of
    insertion and 102 ps of skew against the estimate's 362.2 and 38.7 ps
-   (runs/route-4.rst). A split of the last level's nets, each net of 8 or more
-   cluster buffers getting a second driver for its far half, is in the script
-   and off (``CTS_SPLIT_LOADS``): on route-6's placement it took the estimate
-   from 369.6 to 362.6 ps and has not been routed (runs/route-6.rst).
+   (runs/route-4.rst). Each last-level net of 8 or more cluster buffers is
+   then split, a second driver taking its far half (``CTS_SPLIT_LOADS``): on
+   route 6 one such net of 12 loads took 56 ps of wire and 180 ps of slew
+   routed, against 31 and 101 ps on the estimate (runs/route-7.rst).
    Every buffer and leaf gate of the tree is then swapped to its SLVT
    twin, and a few rounds delay any branch that is more than 40 ps ahead of the
-   latest leaf cell. The trunk and the tree's upper nets (35 nets) get wires of
-   0.16 um on M6 and M7, the next width that the layers allow, with a fifth of
-   the resistance of a minimum wire.
+   latest leaf cell. The trunk and the tree's upper nets (46 nets on route 7)
+   get wires of 0.16 um on M6 and M7, the next width that the layers allow,
+   with a fifth of the resistance of a minimum wire. A delay buffer put on an
+   upper net leaves the rule of the tree builder on a net of no length, on
+   which global route stopped (GRT-0228, route 7), so every other clock net
+   loses its rule.
 
 Clock nets route on M6 and M7, whose resistance is about 60% of M5's, and the
 tree is built against wires estimated on M6.
@@ -900,7 +907,8 @@ Parasitics after placement and after the tree are estimates from placement.
        one ECO round and its detailed route (route-3, the flow's report);
        -71.0 ps routed and -28.7 ps on the ECO database at sign-off
        (route-4); -31.6 ps routed and -4.4 ps on 2 endpoints on the ECO
-       database at sign-off (route-6)
+       database at sign-off (route-6); -39.1 ps routed and -10.9 ps on 2
+       endpoints on the ECO database at sign-off (route-7)
    * - Insertion delay
      - 350 ps
      - clock tree
@@ -908,23 +916,26 @@ Parasitics after placement and after the tree are estimates from placement.
        tracker flop, 357.1 ps estimated after the tree (route-3); 409.8 ps
        routed against 362.2 ps estimated, with clusters of 24 leaf cells
        (route-4); 398.2 ps routed against 369.6 ps estimated, with clusters
-       of 12 (route-6)
+       of 12 (route-6); 392.8 ps routed against 381.7 ps estimated, with leaf
+       groups across macros and last-level nets split (route-7)
    * - Skew over flops and macro clock pins
      - 80 ps
      - clock tree
      - 61.8 ps at SS, 58.3 ps at FF routed (route-2); 51.2 ps and 50.9 ps
        (route-3); 102.3 ps and 99.2 ps (route-4); 86.6 ps and 80.4 ps
-       (route-6)
+       (route-6); 66.1 ps and 64.9 ps (route-7)
    * - Hold-buffer share
      - under 10% of cell area
      - clock tree
      - 4.85% routed, 6,040 repair buffers and 5,408 macro input delay cells
-       (route-2); 4.92% routed (route-3); 5.48% (route-4); 4.88% (route-6)
+       (route-2); 4.92% routed (route-3); 5.48% (route-4); 4.88% (route-6);
+       4.79% (route-7)
    * - SLVT share
      - at most 25% of cells
      - routing
      - 1.3%, the clock buffers and leaf gates (route-2); 1.5% (route-3);
-       1.6% after the threshold-voltage ECO (route-4 and route-6)
+       1.6% after the threshold-voltage ECO (route-4 and route-6); 1.7%
+       (route-7)
    * - Static IR drop
      - 3% per rail
      - routing
@@ -932,7 +943,7 @@ Parasitics after placement and after the tree are estimates from placement.
        (route-2 sign-off); VDD 2.28% and VSS 2.39% by ``make ir-estimate``
        on the routed route-3 database; VDD 2.36% and VSS 2.47% at 130.1 mW
        (route-4 sign-off); VDD 2.37% and VSS 2.50% at 131.8 mW (route-6
-       sign-off)
+       sign-off); VDD 2.37% and VSS 2.48% at 131.5 mW (route-7 sign-off)
    * - Read hit latency
      - 7 cycles
      - testbench
@@ -960,8 +971,12 @@ clusters of 12, is the run of release 1.0: it routes clean and passes DRC, LVS
 and the drop limit, and misses insertion delay (398.2 ps), skew (86.6 ps),
 clock slew at TT on 2 pins, hold at FF and TT, setup by 4.4 ps on 2 endpoints
 and slew on 4 pins, most of it from one last-level clock net that routed about
-50 ps slower than its estimate (runs/route-6.rst). The block is not signed
-off.
+50 ps slower than its estimate (runs/route-6.rst). Route 7, ``make signoff``
+from the tree on (flow 47e5c67, route 6's placement), splits leaf groups
+across macros and the last-level nets: clock slew, slew and skew (66.1 ps)
+pass, and it misses setup by 10.9 ps on 2 endpoints, hold at FF by 5.8 ps on
+26 endpoints and insertion delay (392.8 ps) (runs/route-7.rst). The block is
+not signed off.
 
 RTL freeze is declared at commit 0e59774, and every later RTL change needs a
 reason from a report, a review finding or a failing test. The frozen netlist

@@ -212,8 +212,18 @@ final density overflow.
      - 0 (router)
      - 17,450 (routed)
      - 479.1 x 239.5
+   * - route-7
+     - 0e59774, flow 47e5c67, ``make signoff`` from the tree on (route-6's placement)
+     - GDS, the ECO (threshold-voltage swaps), the whole sign-off run and the own checks
+     - -39.1 routed (flow's extraction); -10.9 on the ECO database
+     - -2.155 routed; -0.022 on the ECO database
+     - -14.3 ps routed; -5.8 ps on the ECO database (clock skew 66.1 ps)
+     - 0 (global route)
+     - 0 (router)
+     - 17,397 (routed)
+     - 479.1 x 239.5
 
 Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst, tree-3.rst, route-1.rst, route-2.rst, route-3.rst,
-route-4.rst, route-6.rst. The tree runs took a trial netlist past
+route-4.rst, route-6.rst, route-7.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.
