@@ -57,6 +57,17 @@ eco: finish
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 
+# Hold ECO with new cells on the ECO database: a delay cell in front of each endpoint still under the
+# hold margin, legalized alone, the changed nets routed again, then the final report and GDS
+ECO_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/l2_slice/eco_route
+.PHONY: eco-route
+eco-route:
+	test -s $(ECO_RESULTS)/6_final.odb -a -s $(ECO_RESULTS)/6_final.spef || { echo "eco-route: run make eco first" >&2; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=8_eco_route \
+	  ECO_ROUTE_RESULTS_DIR=$(ECO_ROUTE_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco_route do-6_report do-gds
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_ROUTE_RESULTS)/
+
 # Run record: slow-corner timing and a picture of the placed design
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=place_timing

@@ -116,6 +116,10 @@ export HOLD_SLACK_MARGIN = 5
 # The timing ECO on the routed database keeps these margins at both corners
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# The hold ECO with new cells (eco_route.tcl) puts one of these in front of each endpoint still
+# under the margin, where the endpoint has this much setup slack (ps) to spare
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export ECO_HOLD_SETUP_SPARE = 60
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -315,5 +315,13 @@ Next steps
   which nets it split was not read out.
   The estimate does not see the wide rule, so such a change shows only once routed.
 * Hold at FF (26 endpoints, 5.8 ps) and the two enable paths (10.9 ps) need an ECO that places,
-  legalizes and routes new cells on the routed database (a delay cell at each hold endpoint, a
-  buffer near the two ENA pins), which the threshold-voltage ECO cannot do.
+  legalizes and routes new cells on the routed database, which the threshold-voltage ECO cannot do.
+  A first such stage, ``make eco-route`` (flow/scripts/eco_route.tcl), ran once on this run's ECO
+  database (8 threads): it found 117 hold endpoints under the 5 ps margin on the flow's
+  extraction, all with 60 ps of setup to spare, put an HB1xp67 delay cell in front of each,
+  legalized the new cells with every other cell locked (the placement check passed), routed the
+  changed nets globally, and stopped 9 minutes into the detailed route's first pass (19.6 min in
+  all, 38.9 GB peak) with ``[ERROR DRT-1231] Pin data_bank\[2\].data_bank/result_sector\[75\]$_DFFE_PP_/SE
+  does not have access point``, a pin on a net that the stage had not touched. Destroying such nets'
+  wires and routing them again is the next change to it. It has not produced a database, and
+  ``make signoff`` does not run it.

@@ -68,7 +68,9 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finis
 hold-buffer and SLVT shares, utilization, and the hand-off clock report); `make scan-sim SCAN_DB=...` (a shift
 through all 17 chains of a netlist); `make signoff` (the flow to GDS, the whole sign-off run and the own checks);
 `make eco` (the timing ECO on the routed database: threshold-voltage swaps judged on the extracted
-parasitics, which move no cell and change no wire, then the final report and GDS); `make ir-estimate DB=...` (the drop at TT with a workload's activity, before sign-off); `make views` (GDS, LEF, the SS and FF Liberty, netlist, SPEF, the SDC of each mode and the clock report, from the ECO database; in the GDS the two memory macros, fakeram7_256x256 and fakeregfile_128x64, are black boxes with their LEF abstracts only, and the chip merges their layouts; doc/integration.rst lists the views); `make floorplan-image DB=...` (the floorplan picture); `make power-sources` (the M9 feed points
+parasitics, which move no cell and change no wire, then the final report and GDS); `make eco-route` (a delay
+cell in front of each hold endpoint still under the margin, legalized and routed on the ECO database; its one
+run on route-7 stopped in the detailed route with DRT-1231, runs/route-7.rst, and `make signoff` does not run it); `make ir-estimate DB=...` (the drop at TT with a workload's activity, before sign-off); `make views` (GDS, LEF, the SS and FF Liberty, netlist, SPEF, the SDC of each mode and the clock report, from the ECO database; in the GDS the two memory macros, fakeram7_256x256 and fakeregfile_128x64, are black boxes with their LEF abstracts only, and the chip merges their layouts; doc/integration.rst lists the views); `make floorplan-image DB=...` (the floorplan picture); `make power-sources` (the M9 feed points
 in signoff/l2_slice.toml); `make model` (the Murphi protocol models, outside CI); `make place-timing`,
 `make place-image` and `make layout-image DB=...` for a run record.
 
