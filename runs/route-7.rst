@@ -33,7 +33,7 @@ tree nets, routing added 1.2 to 1.4 ps of wire delay on average. Two nets stood 
 
 The first is a leaf of three read-gate registers, two in the channel west of data_bank[2]'s
 macro_column[0] (x 269 um) and one in the channel east of it (x 307 um), with the 33 um macro
-between them. The leaf's span, 39 um, fitted the 50 um limit, but leaf nets route on M2 to M5
+between them. The leaf's span, about 43 um of half perimeter, fitted the 50 um limit, but leaf nets route on M2 to M5
 under the macro's obstructions, so the routed net took 22 um of M2, 49 of M3, 22 of M4 and 14 of
 M5 round the macro, against the straight 37 um of the estimate. One of its far registers,
 rsp_data[15], was route 6's latest sink and carried its 99.1 ps of clock slew at TT. Across the

@@ -58,9 +58,9 @@ This is what `.ci/run` calls. It runs the four-state reset check (`make reset-xc
 which must fail) and `signoff run signoff/l2_slice.toml --only lock,design,bench,coverage,mutants` beside the
 flow through placement (`make place`). Once the database is placed, three checks run side by side:
 `flow/scripts/check_placed.tcl` on it, the same script on a damaged copy that it must reject
-(`make check-placed-bad`), and `signoff run --early`. `.ci/run` on a clean clone of 1113863 with an empty
-HOME passed in 13 min 22 s, apt-get included, niced beside the clock-tree and global-route stages of another
-run on the same machine. Of the bench half's checks, the mutants took longest (207 s), so the flow through
+(`make check-placed-bad`), and `signoff run --early`. `.ci/run` on a clean clone of c74091e with an empty
+HOME passed in 14 min 10 s, apt-get included, with nothing else heavy on the machine (15 min 23 s on bc56c26,
+beside a hold-ECO trial; 13 min 22 s on 1113863). Of the bench half's checks, the mutants took longest (207 s), so the flow through
 placement sets CI's time. Earlier runs of `.ci/run` with the three placement checks one after another took 25 minutes (4217bcb).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` (databases under
