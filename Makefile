@@ -48,26 +48,28 @@ check-clock-bad:
 	grep -q "FAIL skew_core_clk_fast: .* at data_bank.0.[^ ]*/clk to " $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
 	grep -q "FAIL sinks: .* unclocked" $(FLOW_WORK)/logs/asap7/l2_slice/base/check_clock_broken.log
 
-# Timing ECO on the routed database by threshold-voltage swaps, which leave every cell and wire in
-# place, then the stock final report and GDS on its result
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/l2_slice/eco
-.PHONY: eco
-eco: finish
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
-
-# ECO with new cells on the ECO database: repeaters on slow wires into setup endpoints, delay
-# buffers at the clock pins of gate copies whose enables miss setup, and a delay cell in front of
-# each endpoint still under the hold margin, legalized alone, the changed nets routed again, then
-# the final report and GDS
+# ECO with new cells on the flow's routed database: repeaters on slow wires into setup endpoints
+# and on loads over the slew limit, delay buffers at the clock pins of gate copies whose enables
+# miss setup, and a delay cell in front of each endpoint under the hold margin, legalized alone,
+# every signal net routed again, then the final report and GDS
 ECO_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/l2_slice/eco_route
 .PHONY: eco-route
-eco-route: eco
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=8_eco_route \
+eco-route: finish
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
 	  ECO_ROUTE_RESULTS_DIR=$(ECO_ROUTE_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco_route do-6_report do-gds
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_ROUTE_RESULTS)/
+
+# Timing ECO by threshold-voltage swaps on the new cells' routed and extracted database, which
+# leave every cell and wire in place, then the stock final report and GDS on its result: the
+# database that sign-off reads
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/l2_slice/eco
+.PHONY: eco
+eco: eco-route
+	$(ORFS) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=8_eco \
+	  ECO_RESULTS_DIR=$(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 
 # Run record: slow-corner timing and a picture of the placed design
 place-timing: place
@@ -113,15 +115,15 @@ ci:
 	test $$flow -eq 0 && test $$bench -eq 0
 
 # Whole sign-off from a clean checkout: the flow and both ECOs to GDS, the sign-off command on the
-# last ECO's database, then the project's own checks of the clock tree, the scan chains and the
+# last ECO's database (eco), then the project's own checks of the clock tree, the scan chains and the
 # reset. Every part runs, and the target fails if any part failed. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: eco-route
-	signoff run signoff/l2_slice.toml -D results=$(ECO_ROUTE_RESULTS) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_ARGS); run=$$?; \
-	$(MAKE) check-clock DB=$(ECO_ROUTE_RESULTS)/6_final.odb; clock=$$?; \
-	$(MAKE) check-clock-bad DB=$(ECO_ROUTE_RESULTS)/6_final.odb; clock_bad=$$?; \
-	$(MAKE) scan-sim SCAN_DB=$(ECO_ROUTE_RESULTS)/6_final.odb; scan=$$?; \
+signoff: eco
+	signoff run signoff/l2_slice.toml -D results=$(ECO_RESULTS) --out $(SIGNOFF_OUT)/full -j 8 $(SIGNOFF_ARGS); run=$$?; \
+	$(MAKE) check-clock DB=$(ECO_RESULTS)/6_final.odb; clock=$$?; \
+	$(MAKE) check-clock-bad DB=$(ECO_RESULTS)/6_final.odb; clock_bad=$$?; \
+	$(MAKE) scan-sim SCAN_DB=$(ECO_RESULTS)/6_final.odb; scan=$$?; \
 	$(MAKE) reset-xcheck reset-xcheck-bad; reset=$$?; \
 	echo "sign-off exit $$run, clock check $$clock and $$clock_bad, scan shift $$scan, reset check $$reset"; \
 	test $$run -eq 0 && test $$clock -eq 0 && test $$clock_bad -eq 0 && test $$scan -eq 0 && test $$reset -eq 0

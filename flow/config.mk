@@ -121,8 +121,8 @@ export HOLD_SLACK_MARGIN = 5
 # The timing ECO on the routed database keeps these margins at both corners
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
-# The hold ECO with new cells (eco_route.tcl) puts one of these in front of each endpoint still
-# under the margin, where the endpoint has this much setup slack (ps) to spare
+# The ECO with new cells (eco_route.tcl) puts one of these in front of each endpoint under the
+# hold margin, where the endpoint has this much setup slack (ps) to spare
 export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 export ECO_HOLD_SETUP_SPARE = 60
 # Setup endpoints under this slack (ps) whose load slew at SS exceeds ECO_REPEATER_SLEW (ps), at
@@ -131,6 +131,8 @@ export ECO_REPEATER_CELL = BUFx6f_ASAP7_75t_L
 export ECO_REPEATER_SLACK = 20
 export ECO_REPEATER_SLEW = 150
 export ECO_REPEATER_LENGTH = 50
+# Loads over this slew (ps, at any corner; the specification's limit is 320) get such a repeater too
+export ECO_SLEW_LIMIT = 280
 # A clock gate whose enable misses setup gets this delay buffer at its clock pin, if its registers
 # can spare ECO_GATE_DELAY_MAX (ps, at SS) of setup and ECO_GATE_DELAY_MIN (ps, at FF) of hold
 export ECO_GATE_DELAY_CELL = BUFx4f_ASAP7_75t_L
@@ -138,6 +140,8 @@ export ECO_GATE_DELAY_MAX = 30
 export ECO_GATE_DELAY_MIN = 15
 # Starts of the ECO's detailed route, each after a stop on a pin without access (DRT-1231)
 export ECO_ROUTE_ATTEMPTS = 6
+# Threads of the ECO's detailed route, which routes every signal net again and runs alone
+export ECO_ROUTE_CORES = 12
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -1,7 +1,7 @@
 # Hand-off views of the final database: make views [VIEWS_RESULTS=folder of 6_final.*]
 
 VIEWS = $(CURDIR)/build/views
-VIEWS_RESULTS ?= $(FLOW_WORK)/results/asap7/l2_slice/eco_route
+VIEWS_RESULTS ?= $(FLOW_WORK)/results/asap7/l2_slice/eco
 VIEWS_INPUTS = $(addprefix $(VIEWS_RESULTS)/6_final.,odb gds v spef sdc)
 VIEWS_SDC ?= $(CURDIR)/constraints/l2_slice_func.sdc
 # The sessions log under a flow variant of their own, away from the flow's stages
@@ -15,7 +15,7 @@ VIEWS_MODEL = $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_block_vi
 .PHONY: views
 views:
 	@for file in $(VIEWS_INPUTS); do \
-	  test -s $$file || { echo "views: $$file is missing; make eco-route writes the final database, or give VIEWS_RESULTS" >&2; exit 1; }; \
+	  test -s $$file || { echo "views: $$file is missing; make eco writes the final database, or give VIEWS_RESULTS" >&2; exit 1; }; \
 	done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)

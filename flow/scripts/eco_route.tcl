@@ -1,12 +1,12 @@
 # ECO with new cells on the routed database
 #
-# The threshold-voltage ECO (eco_vt.tcl) can only swap cells that a path already has. This stage
-# reads the ECO database and its extraction and adds cells of three kinds: a repeater halfway along
-# a long, slow wire into a setup endpoint, a delay buffer at the clock pin of a gate copy whose
-# enable misses setup, and a delay cell in front of each endpoint under the hold margin whose setup
-# can spare it. It legalizes only the new cells, routes the changed nets incrementally (global,
-# then detailed), fills again, and writes 6_1_fill.odb of its own variant, whose final report and
-# GDS the flow makes as usual.
+# This stage reads the flow's routed database and its extraction and adds cells of four kinds: a
+# repeater halfway along a long wire into a setup endpoint or into loads over the slew limit, a
+# delay buffer at the clock pin of a gate copy whose enable misses setup, and a delay cell in front
+# of each endpoint under the hold margin whose setup can spare it. It legalizes only the new cells,
+# routes every signal net again in detail from the global route (the clock nets keep their wires),
+# fills again, and writes 6_1_fill.odb of its own variant, whose final report and GDS the flow makes
+# as usual. The threshold-voltage ECO (eco_vt.tcl) runs after it, on its extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -77,6 +77,33 @@ foreach pin $setup_pins {
   dict lappend long_wires [[$iterm getNet] getName] $pin
   puts "ECO route: [get_full_name $pin] at [format %.1f $slew] ps of slew"
 }
+
+# Loads over the slew limit
+# On route 8, one scan enable net reached the SE pins of eight clock gates in data_bank[2] at up to
+# 338 ps of slew (the limit is 320). Loads over ECO_SLEW_LIMIT (ps, at any corner) on a signal
+# net, ECO_REPEATER_LENGTH um or more from their driver, get a repeater halfway along as well.
+set slew_limit $::env(ECO_SLEW_LIMIT)
+set slow_loads 0
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if { $slew == "" || $slew < $slew_limit } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm == "NULL" || $iterm == "" || [$iterm getNet] == "NULL"
+       || [[$iterm getNet] getSigType] != "SIGNAL" } {
+    continue
+  }
+  set net_name [[$iterm getNet] getName]
+  if { [dict exists $long_wires $net_name]
+       && [get_full_name $pin] in [lmap other [dict get $long_wires $net_name] { get_full_name $other }] } {
+    continue
+  }
+  dict lappend long_wires $net_name $pin
+  incr slow_loads
+  puts "ECO route: [get_full_name $pin] at [format %.1f $slew] ps of slew"
+}
+puts "ECO route: $slow_loads loads over $slew_limit ps of slew"
 
 # Clock gates whose enable misses setup
 # A gate copy is clocked one stage ahead of its registers, so an enable from a port or from far
@@ -276,33 +303,38 @@ proc destroy_wire { net } {
   return 1
 }
 
-# The nets that lost an endpoint to a delay cell are routed again from scratch
+# The nets that lost a load to a new cell are routed again from scratch, clock nets among them
 set destroyed 0
 foreach net [lsort -unique $changed_nets] {
   incr destroyed [destroy_wire $net]
 }
-
 puts "ECO route: wires of $destroyed changed nets destroyed"
 
-# The ECO's detailed route on route 7's database stopped three times (DRT-1231, below), each time
-# at the scan enable pin of a scan flop that was not beside a new cell, so the scan enable nets are
-# routed again too
-set scan_enable_nets 0
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if { [string match "SDF*" [[$inst getMaster] getName]] && $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-    incr scan_enable_nets [destroy_wire [$iterm getNet]]
+# Every other signal net is routed again too. An incremental detailed route, which keeps the wires
+# of untouched nets, stopped with DRT-1231 at the pin of an untouched register on every start so
+# far: on route 7's database at two scan enable pins (after 9 and 17 minutes), and on route 8's at
+# a data pin after 62 minutes, each start costing its whole first pass again. The router raises it
+# where a kept wire meets a pin inside a worker's box and none of the pin's access points lies in
+# that box; the pins' preferred access points were the same before and after the new cells were
+# placed (pin_access on route 8's database), so the stop cannot be foreseen pin by pin. Without
+# kept signal wires the detailed route is the flow's own, on the same global route. The clock nets
+# keep theirs, so that the tree's routed insertion delay and skew stay as they are.
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "SIGNAL" } {
+    incr rerouted [destroy_wire $net]
   }
 }
-puts "ECO route: wires of $scan_enable_nets scan enable nets destroyed"
+puts "ECO route: wires of $rerouted more signal nets destroyed"
 global_route -end_incremental
 
 # The detailed router can stop on an untouched routed net whose pin it finds without an access
 # point (DRT-1231, route 7's ECO database). Such a net's wires are destroyed, with those of the
 # pin's other nets, and the router starts again.
 set route_log $::env(REPORTS_DIR)/eco_route_detailed.log
+set_thread_count $::env(ECO_ROUTE_CORES)
 proc route_detailed {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5
 }
 for { set attempt 1 } { [catch { tee -file $route_log route_detailed } message] } { incr attempt } {
   set channel [open $route_log]
@@ -331,6 +363,11 @@ for { set attempt 1 } { [catch { tee -file $route_log route_detailed } message] 
     }
   }
 }
+# As in the flow's detailed route: diodes where a net breaks the antenna rule, then a route again
+if { [repair_antennas] } {
+  tee -file $route_log route_detailed
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
 if { ![design_is_routed] } {
   error "ECO route: the design has unrouted nets after the detailed route"
 }
@@ -345,7 +382,7 @@ write_db $out_dir/6_1_fill.odb
 write_sdc -no_timestamp $out_dir/6_1_fill.sdc
 file copy -force $out_dir/6_1_fill.sdc $out_dir/6_final.sdc
 set channel [open $out_dir/eco_hold_cells.txt w]
-puts $channel "# cells added by eco_route.tcl: repeaters on slow setup wires, delay cells at hold endpoints"
+puts $channel "# cells added by eco_route.tcl: repeaters on slow wires, delay buffers at gate clock pins, delay cells at hold endpoints"
 foreach inst $inserted {
   set name [$inst getName]
   set net [[$inst getFirstOutput] getNet]
