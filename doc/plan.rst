@@ -785,34 +785,40 @@ where setup repair needs it, on the long paths named below, up to 25% of the
 cells (about 28,000 of the routed block's cells). The flow's repair is barred from
 SLVT. Hold buffers are RVT.
 
-The timing ECO on the routed database (``flow/scripts/eco_vt.tcl``, ``make eco``)
-changes threshold voltages only. RVT, LVT and SLVT twins share footprint and
-pins, so a swap moves no cell and changes no wire, and the extracted parasitics
-of the routed design stay valid: each round is judged on them, read again after
-the swaps, and the slack the ECO reports is that of the database it writes. A
-cell on a setup path under 5 ps takes its next faster twin; a register does so
-only where its output keeps 20 ps of hold. A cell on a hold path under 5 ps at
-FF takes its next slower twin, and gives it back if it then sits on a setup
-path under 5 ps. The driver of a pin over its slew limit takes its next faster
-twin. Clock cells, clock gates, macros and the macros' input delay cells are
-left alone. The ECO that it replaced resized and buffered with the resizer and
-rerouted the changed nets, and judged them on placement estimates: on route 3 it
-reported +0.3 ps and gave -42.8 ps once routed and extracted.
+Two ECOs follow the flow's detailed route, in this order.
 
-A second ECO on the same database (``flow/scripts/eco_route.tcl``, ``make
-eco-route``) adds cells where no swap is left, judged on the first ECO's
-extraction. A setup endpoint under 20 ps whose load slew is over 150 ps, 50 um
-or more from its driver, gets a BUFx6f repeater halfway along the wire. A gate
-copy whose enable misses setup gets a BUFx4f at its clock pin where its
+The first (``flow/scripts/eco_route.tcl``, ``make eco-route``) adds cells,
+judged on the routed database's extraction. A setup endpoint under 20 ps whose
+load slew is over 150 ps, and any load over 280 ps of slew (the limit is 320),
+50 um or more from its driver, gets a BUFx6f repeater halfway along the wire. A
+gate copy whose enable misses setup gets a BUFx4f at its clock pin where its
 registers can spare 30 ps of setup at SS and 15 ps of hold at FF and none of
-them would become the latest sink. Every endpoint still under 5 ps of hold at
-FF with 60 ps of setup to spare gets an HB1xp67 delay cell. Only the new cells
-are legalized, the nets they changed and the scan enable nets lose their wires,
-and global and detailed route run incrementally. The detailed router stopped on
-route 7's database with DRT-1231 (a pin without an access point) on scan enable
-pins of untouched flops, and a second start went past the stop once that pin's
-nets had lost their wires, so the stage destroys the scan enable nets' wires
-before it starts and starts again, up to six times, after such a stop.
+them would become the latest sink. Every endpoint under 5 ps of hold at FF with
+60 ps of setup to spare gets an HB1xp67 delay cell. Only the new cells are
+legalized. The clock nets keep their wires; every signal net loses its wires
+and is routed again in detail from the global route, as in the flow's own
+detailed route. An incremental detailed route, which kept the wires of untouched
+nets, stopped with DRT-1231 (a pin without an access point) at pins of untouched
+registers on each of its three starts on route 7's and route 8's databases,
+each start costing its whole first pass; the pins' preferred access points were
+the same before and after the new cells were placed, so the stop could not be
+foreseen pin by pin. The stage still starts again, up to six times, after such
+a stop, with the wires of the named pin's nets destroyed.
+
+The second, the timing ECO (``flow/scripts/eco_vt.tcl``, ``make eco``), runs on
+the first one's routed and extracted database and changes threshold voltages
+only. RVT, LVT and SLVT twins share footprint and pins, so a swap moves no cell
+and changes no wire, and the extracted parasitics of the routed design stay
+valid: each round is judged on them, read again after the swaps, and the slack
+the ECO reports is that of the database it writes. A cell on a setup path under
+5 ps takes its next faster twin; a register does so only where its output keeps
+20 ps of hold. A cell on a hold path under 5 ps at FF takes its next slower
+twin, and gives it back if it then sits on a setup path under 5 ps. The driver
+of a pin over its slew limit takes its next faster twin. Clock cells, clock
+gates, macros and delay cells are left alone. Its database is the one that
+sign-off reads. The ECO that it replaced resized and buffered with the resizer
+and rerouted the changed nets, and judged them on placement estimates: on route
+3 it reported +0.3 ps and gave -42.8 ps once routed and extracted.
 
 Timing budgets
 ==============

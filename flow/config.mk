@@ -121,10 +121,13 @@ export HOLD_SLACK_MARGIN = 5
 # The timing ECO on the routed database keeps these margins at both corners
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
-# The ECO with new cells (eco_route.tcl) puts one of these in front of each endpoint under the
-# hold margin, where the endpoint has this much setup slack (ps) to spare
-export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
-export ECO_HOLD_SETUP_SPARE = 60
+# The ECO with new cells (eco_route.tcl) puts a delay cell in front of each endpoint under the
+# hold margin: the smallest of these whose delay at FF (ps, the second number) lifts the endpoint
+# to ECO_HOLD_TARGET (ps), where the endpoint's setup can spare the third number (ps: the cell's
+# SS delay and about 30 ps), else the largest that its setup can spare
+export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R 12 60 HB2xp67_ASAP7_75t_R 19 90 \
+  HB3xp67_ASAP7_75t_R 27 120 HB4xp67_ASAP7_75t_R 35 150
+export ECO_HOLD_TARGET = 12
 # Setup endpoints under this slack (ps) whose load slew at SS exceeds ECO_REPEATER_SLEW (ps), at
 # least ECO_REPEATER_LENGTH (um) from their driver, get a repeater halfway along their last wire
 export ECO_REPEATER_CELL = BUFx6f_ASAP7_75t_L

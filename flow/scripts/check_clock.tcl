@@ -252,8 +252,8 @@ foreach inst [$block getInsts] {
   } elseif {[string match macro_hold_* $leaf]} {
     incr macro_hold_count
     set hold_area [expr {$hold_area + $area}]
-  } elseif {[$master getName] eq $::env(ECO_HOLD_CELL)} {
-    # The routed ECO's delay cells, a master that nothing else uses
+  } elseif {[string match eco_hold_* $leaf]} {
+    # The delay cells of the ECO with new cells (eco_route.tcl)
     incr eco_hold_count
     set hold_area [expr {$hold_area + $area}]
   }

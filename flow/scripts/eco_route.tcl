@@ -26,9 +26,10 @@ foreach corner $::env(CORNERS) {
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set delay_cell $::env(ECO_HOLD_CELL)
-# A delay cell costs its SS delay at setup; an endpoint takes one only with this much setup slack
-set setup_spare $::env(ECO_HOLD_SETUP_SPARE)
+# Delay cells, smallest first, each with its delay at FF and the setup slack (ps) that an endpoint
+# must have to take it: a delay cell costs its SS delay at setup
+set delay_cells $::env(ECO_HOLD_CELLS)
+set hold_target $::env(ECO_HOLD_TARGET)
 
 proc report_slack { label } {
   puts "ECO route slack $label"
@@ -41,20 +42,35 @@ report_slack before
 set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 \
             -endpoint_path_count 1 -sort_by_slack]
 # Path ends go stale once another query updates the timing, so their pins are taken first
-set hold_pairs [lmap path_end $ends { list [get_property $path_end endpoint] [get_property $path_end startpoint] }]
+set hold_ends [lmap path_end $ends {
+  list [get_property $path_end endpoint] [get_property $path_end startpoint] [get_property $path_end slack]
+}]
+# Each endpoint takes the smallest delay cell whose delay at FF lifts it to ECO_HOLD_TARGET, or the
+# largest that its setup can spare. On route 9, where every endpoint took an HB1xp67 (13 ps at
+# FF), the endpoints with a launch clock 66 ps ahead of their capture clock came out at -0.7 ps.
 set pins [dict create]
 set skipped 0
-foreach pair $hold_pairs {
-  lassign $pair pin start
+foreach end $hold_ends {
+  lassign $end pin start slack
   set setup_slack [get_property $pin slack_max]
-  if { $setup_slack == "" || $setup_slack < $setup_spare } {
+  set cell ""
+  foreach {candidate delay spare} $delay_cells {
+    if { $setup_slack == "" || $setup_slack < $spare } {
+      break
+    }
+    set cell $candidate
+    if { $slack + $delay >= $hold_target } {
+      break
+    }
+  }
+  if { $cell == "" } {
     incr skipped
   } else {
     # A path from an input port has no start register
     if { [catch { get_full_name [get_cells -of_objects $start] } start_name] } {
       set start_name ""
     }
-    dict set pins [get_full_name $pin] [list $pin $start_name]
+    dict set pins [get_full_name $pin] [list $pin $start_name $cell]
   }
 }
 puts "ECO route: [dict size $pins] hold endpoints under $hold_margin ps with setup to spare"
@@ -242,8 +258,10 @@ foreach clock_pin $late_gates {
 }
 puts "ECO route: $index clock gates delayed"
 
+set cell_counts [dict create]
 dict for {name entry} $pins {
-  set pin [lindex $entry 0]
+  lassign $entry pin start_name delay_cell
+  dict incr cell_counts $delay_cell
   set iterm [sta::sta_to_db_pin $pin]
   if { $iterm == "NULL" || $iterm == "" } {
     error "ECO route: no database pin for $name"
@@ -269,7 +287,7 @@ set new_cells [dict create]
 foreach cell $inserted {
   dict set new_cells [$cell getName] 1
 }
-puts "ECO route: [dict size $pins] delay cells inserted, $skipped endpoints without setup to spare"
+puts "ECO route: [dict size $pins] delay cells inserted ($cell_counts), $skipped endpoints without setup to spare"
 
 # Only the new cells move: every other placed cell is locked while the legalizer runs
 set locked {}

@@ -9,8 +9,9 @@
 #
 # Setup: each cell on a violating path (clock tree, macros, flops and hold delay cells apart)
 # takes its next faster twin, RVT to LVT to SLVT, round by round. Hold: a cell on a fast-corner
-# violating path whose setup slack can spare it takes its next slower twin. The script writes
-# 6_1_fill.odb of the ECO variant, whose final report and GDS the flow makes as usual.
+# violating path whose setup slack can spare it takes its next slower twin. It runs last, on the
+# routed and extracted database of the ECO with new cells (eco_route.tcl), and writes 6_1_fill.odb
+# of the ECO variant, whose final report and GDS the flow makes as usual and sign-off reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
