@@ -793,8 +793,13 @@ load slew is over 150 ps, and any load over 280 ps of slew (the limit is 320),
 50 um or more from its driver, gets a BUFx6f repeater halfway along the wire. A
 gate copy whose enable misses setup gets a BUFx4f at its clock pin where its
 registers can spare 30 ps of setup at SS and 15 ps of hold at FF and none of
-them would become the latest sink. Every endpoint under 5 ps of hold at FF with
-60 ps of setup to spare gets an HB1xp67 delay cell. Only the new cells are
+them would become the latest sink. Every endpoint under 5 ps of hold at FF gets a
+delay cell: the smallest of HB1xp67, HB2xp67, HB3xp67 and HB4xp67 (about 12, 19,
+27 and 35 ps at FF) that lifts it to 12 ps, where its setup can spare the cell's
+SS delay and about 30 ps (60, 90, 120 and 150 ps), else the largest that its
+setup can spare. With one size for all (HB1xp67), four endpoints in data_bank[3]
+whose launch clock ran 66 ps ahead of their capture clock came out at up to
+-0.7 ps (route 9). Only the new cells are
 legalized. The clock nets keep their wires; every signal net loses its wires
 and is routed again in detail from the global route, as in the flow's own
 detailed route. An incremental detailed route, which kept the wires of untouched
@@ -803,7 +808,10 @@ registers on each of its three starts on route 7's and route 8's databases,
 each start costing its whole first pass; the pins' preferred access points were
 the same before and after the new cells were placed, so the stop could not be
 foreseen pin by pin. The stage still starts again, up to six times, after such
-a stop, with the wires of the named pin's nets destroyed.
+a stop, with the wires of the named pin's nets destroyed. On route 10 the kept
+clock wires met the rerouted signal wires at 493 spacing markers on M6 and M7 at
+sign-off, while the router ended at 0 violations; the clock nets are to lose
+their wires too.
 
 The second, the timing ECO (``flow/scripts/eco_vt.tcl``, ``make eco``), runs on
 the first one's routed and extracted database and changes threshold voltages
@@ -1013,7 +1021,12 @@ pass, and it misses setup by 10.9 ps on 2 endpoints, hold at FF by 5.8 ps on
 buffer and without the tree builder's repeaters, and meets insertion delay
 (347.5 ps) and skew (58.1 ps) routed. Its second ECO stopped in its detailed
 route, so sign-off ran on the first ECO's database: setup, clock slew, port skew and the drop limit pass, and hold at FF (-13.0 ps on 113 endpoints) and slew on 4 to 8 clock gate SE pins on one scan enable net miss
-(runs/route-8.rst). The block is not signed off.
+(runs/route-8.rst). Route 10 takes route 8's routed database through the ECO
+with new cells (delay cells sized to each hold endpoint, every signal net routed
+again) and then the threshold-voltage ECO: setup (+2.7 ps), hold (+4.2 ps at
+FF) and slew pass at sign-off, routing fails on 493 spacing markers between
+kept clock wires and rerouted signal wires, and insertion delay comes out at
+350.7 ps (runs/route-10.rst). The block is not signed off.
 
 RTL freeze is declared at commit 0e59774, and every later RTL change needs a
 reason from a report, a review finding or a failing test. The frozen netlist

@@ -233,8 +233,19 @@ final density overflow.
      - 0 (router)
      - 17,294 (routed)
      - 479.1 x 239.5
+   * - route-10
+     - 0e59774, flow 5c7e663 to detailed route (route-8's database), both ECOs 0e2f03e
+     - both ECOs in the new order by hand; sign-off in the project's folder, own checks (route-9, the
+       same with one delay cell size on 43d7875, stopped after the threshold-voltage ECO at hold -0.7 ps)
+     - -32.1 after the new cells; +2.7 (sign-off, met) on the last database
+     - 0 on the last database
+     - -1.2 ps after the new cells; +4.2 ps at FF, met (clock skew 60.0 ps, insertion 350.7 ps)
+     - 0 (global route, route-8)
+     - 0 (router); 493 spacing markers on M6 and M7 at sign-off
+     - 17,399 (last database)
+     - 479.1 x 239.5
 
 Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst, tree-3.rst, route-1.rst, route-2.rst, route-3.rst,
-route-4.rst, route-6.rst, route-7.rst, route-8.rst. The tree runs took a trial netlist past
+route-4.rst, route-6.rst, route-7.rst, route-8.rst, route-10.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.
