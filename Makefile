@@ -51,7 +51,7 @@ check-clock-bad:
 # ECO with new cells on the flow's routed database: repeaters on slow wires into setup endpoints
 # and on loads over the slew limit, delay buffers at the clock pins of gate copies whose enables
 # miss setup, and a delay cell in front of each endpoint under the hold margin, legalized alone,
-# every signal net routed again, then the final report and GDS
+# every net routed again, then the final report and GDS
 ECO_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/l2_slice/eco_route
 .PHONY: eco-route
 eco-route: finish

@@ -800,9 +800,8 @@ SS delay and about 30 ps (60, 90, 120 and 150 ps), else the largest that its
 setup can spare. With one size for all (HB1xp67), four endpoints in data_bank[3]
 whose launch clock ran 66 ps ahead of their capture clock came out at up to
 -0.7 ps (route 9). Only the new cells are
-legalized. The clock nets keep their wires; every signal net loses its wires
-and is routed again in detail from the global route, as in the flow's own
-detailed route. An incremental detailed route, which kept the wires of untouched
+legalized. Every net, clock nets among them, loses its wires and is routed
+again in detail from the global route, as in the flow's own detailed route. An incremental detailed route, which kept the wires of untouched
 nets, stopped with DRT-1231 (a pin without an access point) at pins of untouched
 registers on each of its three starts on route 7's and route 8's databases,
 each start costing its whole first pass; the pins' preferred access points were
@@ -810,8 +809,8 @@ the same before and after the new cells were placed, so the stop could not be
 foreseen pin by pin. The stage still starts again, up to six times, after such
 a stop, with the wires of the named pin's nets destroyed. On route 10 the kept
 clock wires met the rerouted signal wires at 493 spacing markers on M6 and M7 at
-sign-off, while the router ended at 0 violations; the clock nets are to lose
-their wires too.
+sign-off, while the router ended at 0 violations, so the clock nets lose
+their wires too (not yet run).
 
 The second, the timing ECO (``flow/scripts/eco_vt.tcl``, ``make eco``), runs on
 the first one's routed and extracted database and changes threshold voltages

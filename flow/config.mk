@@ -143,7 +143,7 @@ export ECO_GATE_DELAY_MAX = 30
 export ECO_GATE_DELAY_MIN = 15
 # Starts of the ECO's detailed route, each after a stop on a pin without access (DRT-1231)
 export ECO_ROUTE_ATTEMPTS = 6
-# Threads of the ECO's detailed route, which routes every signal net again and runs alone
+# Threads of the ECO's detailed route, which routes every net again and runs alone
 export ECO_ROUTE_CORES = 12
 export SETUP_SLACK_MARGIN = 0
 

@@ -4,9 +4,8 @@
 # repeater halfway along a long wire into a setup endpoint or into loads over the slew limit, a
 # delay buffer at the clock pin of a gate copy whose enable misses setup, and a delay cell in front
 # of each endpoint under the hold margin whose setup can spare it. It legalizes only the new cells,
-# routes every signal net again in detail from the global route (the clock nets keep their wires),
-# fills again, and writes 6_1_fill.odb of its own variant, whose final report and GDS the flow makes
-# as usual. The threshold-voltage ECO (eco_vt.tcl) runs after it, on its extraction.
+# routes every net again in detail from the global route, fills again, and writes 6_1_fill.odb of
+# its own variant, whose final report and GDS the flow makes as usual. The threshold-voltage ECO (eco_vt.tcl) runs after it, on its extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -328,22 +327,23 @@ foreach net [lsort -unique $changed_nets] {
 }
 puts "ECO route: wires of $destroyed changed nets destroyed"
 
-# Every other signal net is routed again too. An incremental detailed route, which keeps the wires
-# of untouched nets, stopped with DRT-1231 at the pin of an untouched register on every start so
-# far: on route 7's database at two scan enable pins (after 9 and 17 minutes), and on route 8's at
-# a data pin after 62 minutes, each start costing its whole first pass again. The router raises it
-# where a kept wire meets a pin inside a worker's box and none of the pin's access points lies in
-# that box; the pins' preferred access points were the same before and after the new cells were
-# placed (pin_access on route 8's database), so the stop cannot be foreseen pin by pin. Without
-# kept signal wires the detailed route is the flow's own, on the same global route. The clock nets
-# keep theirs, so that the tree's routed insertion delay and skew stay as they are.
+# Every other net is routed again too, clock nets among them. An incremental detailed route, which
+# kept the wires of untouched nets, stopped with DRT-1231 at the pin of an untouched register on
+# every start so far: on route 7's database at two scan enable pins (after 9 and 17 minutes), and
+# on route 8's at a data pin after 62 minutes, each start costing its whole first pass again. The
+# router raises it where a kept wire meets a pin inside a worker's box and none of the pin's access
+# points lies in that box; the pins' preferred access points were the same before and after the
+# new cells were placed (pin_access on route 8's database), so the stop cannot be foreseen pin by
+# pin. Route 10 kept the clock nets' wires: the router ended at 0 violations, and sign-off found
+# 493 spacing markers on M6 and M7, each between a kept clock wire and a rerouted signal wire.
+# Without kept wires the detailed route is the flow's own, on the same global route.
 set rerouted 0
 foreach net [$block getNets] {
-  if { [$net getSigType] == "SIGNAL" } {
+  if { [$net getSigType] in {SIGNAL CLOCK} } {
     incr rerouted [destroy_wire $net]
   }
 }
-puts "ECO route: wires of $rerouted more signal nets destroyed"
+puts "ECO route: wires of $rerouted more nets destroyed"
 global_route -end_incremental
 
 # The detailed router can stop on an untouched routed net whose pin it finds without an access
