@@ -5,7 +5,8 @@
 # delay buffer at the clock pin of a gate copy whose enable misses setup, and a delay cell in front
 # of each endpoint under the hold margin whose setup can spare it. It legalizes only the new cells,
 # routes every net again in detail from the global route, fills again, and writes 6_1_fill.odb of
-# its own variant, whose final report and GDS the flow makes as usual. The threshold-voltage ECO (eco_vt.tcl) runs after it, on its extraction.
+# its own variant, whose final report and GDS the flow makes as usual. The threshold-voltage ECO
+# (eco_vt.tcl) runs after it, on its extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
