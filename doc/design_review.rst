@@ -156,7 +156,7 @@ the model runs in ``make -C model model``.
        the whole wire to the macros and broke the slew limit.
      - clock tree at FF: macro clock latency, min path to wd_in, hold-buffer
        share
-     - passed on route 4, open again on route 7 and route 8 (the end of this entry). The delay cells are in the flow (3,834 nets on the trial-4
+     - passed on route 4, open again on route 7 and route 8, met again on route 10 (the end of this entry). The delay cells are in the flow (3,834 nets on the trial-4
        database, 1.6% of cell area, after repair design split some nets), and
        the SRAM clock pins sit at flop depth (485 to 502 ps against flops at
        476 to 516 ps at SS, runs/tree-1.rst). On the trial-5 netlist hold at
@@ -190,7 +190,12 @@ the model runs in ``make -C model model``.
        (skew 58.1 ps) hold misses at FF by up to 13.0 ps, and none of the ten
        worst endpoints in sign-off's report is a macro pin (the worst
        data_bank[2] operand_data[34] to rsp_data[165]); hold as a whole stays
-       open (runs/route-8.rst).
+       open (runs/route-8.rst). On route 10's last database, after the ECO
+       with new cells and the threshold-voltage ECO, sign-off finds hold met
+       in both modes at every corner (+4.2 ps at FF, at a crossbar input
+       register), macro inputs included, with 5.12% of cell area in hold cells;
+       that database fails routing, so the row stays open until a database
+       that passes both (runs/route-10.rst).
    * - R13
      - Requests r0 to r3 to sector 0 of an uncached line were taken at edges 0
        to 3, with r2 a full write and r3 a read. r0 missed, r1 and r2 were
