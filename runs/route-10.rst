@@ -117,8 +117,10 @@ The routing misses are the cost of keeping the clock wires: each pairs a clock t
 M7, while the detailed router ended its eighth pass at 0 violations. The clock nets carry the
 double-spacing rule, and sign-off holds them to the LEF's spacing alone; route 8's detailed
 route, which routed clock and signal nets together, passed the same check. Why the router saw no violation there was not traced. The next run destroys
-the clock nets' wires too, as the flow's own detailed route has them. signoff/pending carries
-the routing row meanwhile.
+the clock nets' wires too, as the flow's own detailed route has them (848b533, not yet run).
+signoff/pending carries the routing row meanwhile; with it, ``signoff run --only routing`` on the
+same database gave SIGNOFF PARTIAL, routing open under its row and nothing failing (about 26 min,
+4 jobs, beside the CI script).
 
 Own checks
 ----------
