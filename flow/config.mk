@@ -121,6 +121,8 @@ export HOLD_SLACK_MARGIN = 5
 # The timing ECO on the routed database keeps these margins at both corners
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+# Dummy loads on the clock path of every sink within this window (ps) of the latest at SS are removed
+export ECO_CLOCK_WINDOW = 10
 # The ECO with new cells (eco_route.tcl) puts a delay cell in front of each endpoint under the
 # hold margin: the smallest of these whose delay at FF (ps, the second number) lifts the endpoint
 # to ECO_HOLD_TARGET (ps), where the endpoint's setup can spare the third number (ps: the cell's

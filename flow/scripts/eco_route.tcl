@@ -1,12 +1,12 @@
 # ECO with new cells on the routed database
 #
-# This stage reads the flow's routed database and its extraction and adds cells of four kinds: a
-# repeater halfway along a long wire into a setup endpoint or into loads over the slew limit, a
-# delay buffer at the clock pin of a gate copy whose enable misses setup, and a delay cell in front
-# of each endpoint under the hold margin whose setup can spare it. It legalizes only the new cells,
-# routes every net again in detail from the global route, fills again, and writes 6_1_fill.odb of
-# its own variant, whose final report and GDS the flow makes as usual. The threshold-voltage ECO
-# (eco_vt.tcl) runs after it, on its extraction.
+# This stage reads the flow's routed database and its extraction, removes the tree's dummy loads
+# from its latest branches, and adds cells of four kinds: a repeater halfway along a long wire into
+# a setup endpoint or into loads over the slew limit, a delay buffer at the clock pin of a gate copy
+# whose enable misses setup, and a delay cell in front of each endpoint under the hold margin whose
+# setup can spare it. It legalizes only the new cells, routes every net again in detail from the
+# global route, fills again, and writes 6_1_fill.odb of its own variant, whose final report and GDS
+# the flow makes as usual. The threshold-voltage ECO (eco_vt.tcl) runs after it, on its extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -37,6 +37,93 @@ proc report_slack { label } {
   report_worst_slack -min -digits 1
 }
 report_slack before
+
+# Dummy loads on the latest clock branches
+# The tree builder balances its estimate with dummy loads (cells whose output drives nothing), and
+# some of them end up on the latest branch once routed. On route 10 the latest sinks (350.7 ps at
+# SS against the 350 ps limit) hung on a leaf buffer whose net also carried a CKINVDCx20 of
+# 11.5 fF, half the net's pin load. The dummy loads on the clock path of every sink within
+# ECO_CLOCK_WINDOW ps of the latest one at the slow corner are removed.
+proc slow_clock_arrival { pin } {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ slow \S+ core_clk \^ \(clock prop\)} [$path tag]] } {
+      set arrival [expr { [$path arrival] * 1e12 }]
+      if { $latest == "" || $arrival > $latest } {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc clock_sink_arrivals {} {
+  # The path iterator reads arrivals as they stand, so the timing is brought up to date first
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [slow_clock_arrival $pin]
+    if { $arrival != "" } {
+      lappend arrivals [list $arrival $pin]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $arrivals]
+}
+
+proc is_dummy_load { inst } {
+  set output [$inst getFirstOutput]
+  if { ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || $output == "NULL" } {
+    return 0
+  }
+  set net [$output getNet]
+  return [expr { $net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0) }]
+}
+
+set arrivals [clock_sink_arrivals]
+if { $arrivals == "" } {
+  error "ECO route: no core_clk sink has a propagated arrival at the slow corner"
+}
+set latest [lindex $arrivals 0 0]
+set dummies [dict create]
+set walked [dict create]
+foreach item $arrivals {
+  lassign $item arrival pin
+  if { $arrival < $latest - $::env(ECO_CLOCK_WINDOW) } {
+    break
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  while { $iterm != "" && [$iterm getNet] != "NULL" && ![dict exists $walked [[$iterm getNet] getName]] } {
+    set net [$iterm getNet]
+    dict set walked [$net getName] 1
+    set iterm ""
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if { [$other isInputSignal] && [is_dummy_load $inst] } {
+        dict set dummies [$inst getName] $inst
+      } elseif { [$other isOutputSignal] } {
+        # Up through the driver's clock input
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] && [$input getNet] != "NULL" && [[$input getNet] getSigType] == "CLOCK" } {
+            set iterm $input
+            break
+          }
+        }
+      }
+    }
+  }
+}
+foreach {name inst} $dummies {
+  puts "ECO route: dummy load $name ([[$inst getMaster] getName]) removed"
+  odb::dbInst_destroy $inst
+}
+# Removing a load leaves the delays of its net as they were until they are recalculated
+sta::delays_invalid
+set after [lindex [clock_sink_arrivals] 0]
+puts [format "ECO route: latest core_clk arrival at SS (late) %.1f ps before, %.1f ps after %d dummy loads removed (%s)" \
+  $latest [lindex $after 0] [dict size $dummies] [get_full_name [lindex $after 1]]]
 
 # Hold endpoints under the margin at any corner, each once
 set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 \
