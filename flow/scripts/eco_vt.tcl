@@ -181,7 +181,10 @@ proc setup_round { } {
 # Hold, on the fast corner's violators: their cells take their next slower twin. A slowed cell that
 # then sits on a setup path under the margin, in that round or a later one, takes its speed back and
 # is not slowed again. On route 4 a register slowed in one round launched the worst setup path of
-# the result (-28.7 ps), because only the cells slowed in the same round were looked at.
+# the result (-28.7 ps), because only the cells slowed in the same round were looked at. A register
+# that captures a setup path counts too, since its setup time grows with its threshold voltage: on
+# route 11 a crossbar input register slowed for the hold path that it launches missed setup by
+# 4.3 ps at its own D pin.
 set hold_slowed [dict create]
 set hold_kept [dict create]
 proc give_back_for_setup { } {
@@ -189,8 +192,18 @@ proc give_back_for_setup { } {
   set restored 0
   set setup_ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 20000 \
                     -endpoint_path_count 3]
+  set names {}
+  foreach path_end $setup_ends {
+    set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    # An output port has no instance
+    if { $iterm != "NULL" && $iterm != "" } {
+      lappend names [[$iterm getInst] getName]
+    }
+  }
   foreach found [path_instances $setup_ends] {
-    set name [[lindex $found 0] getName]
+    lappend names [[lindex $found 0] getName]
+  }
+  foreach name [lsort -unique $names] {
     if { [dict exists $hold_slowed $name] } {
       lassign [dict get $hold_slowed $name] inst master
       swap $inst $master
