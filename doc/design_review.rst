@@ -156,7 +156,7 @@ the model runs in ``make -C model model``.
        the whole wire to the macros and broke the slew limit.
      - clock tree at FF: macro clock latency, min path to wd_in, hold-buffer
        share
-     - passed on route 4, open again on route 7 and route 8, met again on route 10 (the end of this entry). The delay cells are in the flow (3,834 nets on the trial-4
+     - passed on route 4, open again on route 7 and route 8, passed on route 11 (the end of this entry). The delay cells are in the flow (3,834 nets on the trial-4
        database, 1.6% of cell area, after repair design split some nets), and
        the SRAM clock pins sit at flop depth (485 to 502 ps against flops at
        476 to 516 ps at SS, runs/tree-1.rst). On the trial-5 netlist hold at
@@ -194,8 +194,13 @@ the model runs in ``make -C model model``.
        with new cells and the threshold-voltage ECO, sign-off finds hold met
        in both modes at every corner (+4.2 ps at FF, at a crossbar input
        register), macro inputs included, with 5.12% of cell area in hold cells;
-       that database fails routing, so the row stays open until a database
-       that passes both (runs/route-10.rst).
+       that database fails routing, so the row stayed open until a database
+       that passes both (runs/route-10.rst). Route 11 runs the same two ECOs
+       on route 8's routed database with every net routed again, and sign-off
+       passes as a whole on its last database: hold is met at every endpoint,
+       macro inputs included, the worst +2.5 ps at FF (a crossbar input
+       register to a scan-in pin), with 5.11% of cell area in hold cells
+       (runs/route-11.rst).
    * - R13
      - Requests r0 to r3 to sector 0 of an uncached line were taken at edges 0
        to 3, with r2 a full write and r3 a read. r0 missed, r1 and r2 were

@@ -14,42 +14,36 @@ What the slice does at its ports is specified in the interface specification
 (``doc/plan.rst``). This note gives what chip integration needs on top of
 those to place and connect it.
 
-The block is not signed off: release 1.0 carries the misses listed in
-``signoff/pending``. Every measured figure below names the run that produced
-it. The release run is route-6, ``make signoff`` on a clean clone of 044ba3f,
-whose ECO database the views below were built from (``runs/route-6.rst``). Its
-clock tree came out with 86.6 ps of skew and 398.2 ps of insertion delay at SS,
-both over their limits. A later run, route-7 (flow 47e5c67, ``runs/route-7.rst``),
-is not a release: on its ECO database skew is 66.1 ps and clock slew, slew and
-port skew pass, and setup (-10.9 ps on 2 endpoints), hold at FF (-5.8 ps on 26
-endpoints) and insertion delay (392.8 ps) miss. Route-8 (flow 5c7e663,
-``runs/route-8.rst``) meets insertion delay (347.5 ps), skew (58.1 ps) and
-setup on its ECO database, and misses hold at FF (-13.0 ps on 113 endpoints)
-and slew on clock-gate scan enable pins. The views and figures below are
-route-6's, and ``make views`` now reads the second ECO's results by default.
+The views below were built from route-11's last database, on which the
+sign-off command passes (SIGNOFF PASS, ``runs/route-11.rst``). That database
+is route-8's routed database (``make signoff`` on a clean clone of 5c7e663,
+``runs/route-8.rst``) taken through both ECOs of d97a184, each stage started
+by hand with the Makefile's commands. Release 1.0 (route-6) carries the misses
+of its own run. Every measured figure below names the run that produced it.
 
-.. figure:: ../runs/route-6-floorplan.png
+.. figure:: ../runs/route-11-floorplan.png
 
-   Floorplan of route-6, routing left out. Macros are light green, with every
+   Floorplan of route-11, routing left out. Macros are light green, with every
    second tag macro tinted darker to show the edges of the two stacks of four.
    Cells are coloured by unit: request, response and invalidation ports
    yellow, data banks cyan, tag pipeline, tracker and pipeline control
    magenta, memory port red, and the ring node, register block and reset
    synchronizers orange. Repair and clock buffers are grey. Made with
-   ``make floorplan-image DB=... IMAGE_PNG=runs/route-6-floorplan.png``.
+   ``make floorplan-image DB=... IMAGE_PNG=runs/route-11-floorplan.png``.
 
 Views
 =====
 
 ``make views`` builds every view into ``build/views`` from the folder given as
-``VIEWS_RESULTS``, by default the second ECO's results
-(``build/flow/results/asap7/l2_slice/eco_route``). The folder must hold
+``VIEWS_RESULTS``, by default the last ECO's results
+(``build/flow/results/asap7/l2_slice/eco``). The folder must hold
 ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``, and the target
 stops with the name of the first file that is missing. It does not run the
-flow. On route-6's ECO database it took 5.9 minutes in three OpenROAD
+flow. On route-11's last database it took 5.1 minutes in three OpenROAD
 sessions, one after the other, each under 4 GB. The clock check's own verdict
-does not stop the target, because route-6 misses skew and insertion delay, but
-the target fails when the check does not run to its end or writes no report.
+does not stop the target, so that views of a database that misses a clock
+target can still be built, but the target fails when the check does not run to
+its end or writes no report. On route-11 the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +164,8 @@ registers. The chip's clock tree should therefore reach the slice's clock pins
 earlier than the crossbar's and the memory controller's registers by the mean
 latency in the table, taken at SS, where setup is closed. The FF row is the
 one to use for hold at the fast corner. The latest sink is the insertion
-delay, which the specification limits to 350 ps and which route-6 misses by
-48.2 ps at a flop (route-2 by 18.8 ps, route-3 by 9.8 ps, route-4 by 59.8 ps;
-``signoff/pending``).
+delay, which the specification limits to 350 ps. Route-11 meets it at 340.9 ps
+(route-6 missed it by 48.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -186,37 +179,36 @@ delay, which the specification limits to 350 ps and which route-6 misses by
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 333.8
-     - 311.6
-     - 398.2 (a data bank flop)
-     - 86.6
+     - 314.8
+     - 289.6
+     - 340.9 (a data bank flop)
+     - 51.3
    * - ``core_clk``
      - FF
-     - 239.6
-     - 219.0
-     - 299.4
-     - 80.4
+     - 231.5
+     - 210.4
+     - 255.3
+     - 44.9
    * - ``ring_clk``
      - SS
-     - 100.9
+     - 100.7
      - 99.4
-     - 102.6
-     - 3.2
+     - 101.8
+     - 2.5
    * - ``ring_clk``
      - FF
-     - 65.3
-     - 63.6
-     - 67.1
-     - 3.5
+     - 65.2
+     - 63.8
+     - 66.5
+     - 2.7
 
-These are route-6 figures from the clock report, with extracted parasitics,
+These are route-11 figures from the clock report, with extracted parasitics,
 taken as the midpoint of the early and late arrival so that the 5% OCV derate
 drops out. The latency of every macro clock pin and its offset from the mean
 of the flops are listed in ``clock_report.txt``. The clock report includes the
 delay of the ``BUFx2_ASAP7_75t_R`` that the SDC puts on each clock pin, while
 the Liberty models start from an ideal edge at the pin. Their clock-tree paths
-for a rising ``core_clk`` are therefore shorter by that buffer's delay. On route-2, whose skew was within its limit,
-the clock report gave 326.4 ps of mean at SS and 61.8 ps of skew.
+for a rising ``core_clk`` are therefore shorter by that buffer's delay.
 
 Port budgets
 ============
@@ -322,7 +314,7 @@ both clocks run at 100 MHz (10 ns).
 
    * - Chains
      - Clock
-     - Flops in each chain (route-6)
+     - Flops in each chain (route-11)
    * - 0, 2, 4, 6, 9, 11, 13
      - ``core_clk``
      - 1,375
@@ -336,7 +328,7 @@ both clocks run at 100 MHz (10 ns).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and all 22,105 scan
 flops are on a chain. A full load of the longest chain takes 1,376 shifts,
 13.8 us at 100 MHz. ``make scan-sim`` shifts a pattern through all 17 chains
-of the route-6 final netlist without a mismatch.
+of the route-11 final netlist without a mismatch.
 
 Power
 =====
@@ -397,8 +389,8 @@ feeds the slice more sparsely than this will see a larger drop inside it.
 The specification allows 3% static drop on each rail, 21 mV at 0.7 V, and the
 slice takes all of it from its feed points down. The drop in the chip's grid,
 bumps and package up to those points is on top of it and must be budgeted at
-the chip level. On route-6, sign-off measures 131.8 mW on the workload, VDD
-2.37% (16.6 mV) and VSS 2.50% (17.5 mV), both worst over tag macros, whose
+the chip level. On route-11, sign-off measures 130.3 mW on the workload, VDD
+2.38% (16.6 mV) and VSS 2.48% (17.3 mV), both worst over tag macros, whose
 Liberty power is pessimistic. On route-2, before the channels' rails got their
 straps, VDD was 3.02% at the root buffer of the ``core_clk`` tree.
 
@@ -422,9 +414,9 @@ estimates:
   and skew of ``core_clk``, because the views give the macros no clock-tree
   latency of their own
 * every sign-off slack on a path that starts or ends at a macro
-* the hold-buffer share, 4.88% of the cell area and 11,678 of 115,367 cells
-  (10.1%) on route-6, because 5,392 of those cells are the delay cells at the
-  macro inputs, sized for the views' 50 ps hold time
-* the power and the drop, whose macro part (95.4 of the 130.1 mW on route-4;
-  131.8 mW in all on route-6, macro part not read out) comes from the typical
-  Liberty
+* the hold-buffer share, 5.11% of the cell area on route-11 (5,404 repair
+  buffers, 5,408 macro input delay cells and 1,576 ECO delay cells), because
+  the 5,408 delay cells at the macro inputs are sized for the views' 50 ps
+  hold time
+* the power and the drop, whose macro part (95.4 of the 130.3 mW on
+  route-11) comes from the typical Liberty

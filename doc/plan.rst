@@ -788,7 +788,12 @@ SLVT. Hold buffers are RVT.
 Two ECOs follow the flow's detailed route, in this order.
 
 The first (``flow/scripts/eco_route.tcl``, ``make eco-route``) adds cells,
-judged on the routed database's extraction. A setup endpoint under 20 ps whose
+judged on the routed database's extraction. Before that, it removes the dummy
+loads that the tree builder hung on its nets for balance (cells whose output
+drives nothing) wherever they sit on the clock path of a sink within 10 ps of
+the latest one at SS. On route 10 a CKINVDCx20 of 11.5 fF made up half the pin
+load of the leaf buffer above the latest sinks, and taking off the five on that
+branch made the latest sink 6 ps earlier. A setup endpoint under 20 ps whose
 load slew is over 150 ps, and any load over 280 ps of slew (the limit is 320),
 50 um or more from its driver, gets a BUFx6f repeater halfway along the wire. A
 gate copy whose enable misses setup gets a BUFx4f at its clock pin where its
@@ -810,7 +815,7 @@ foreseen pin by pin. The stage still starts again, up to six times, after such
 a stop, with the wires of the named pin's nets destroyed. On route 10 the kept
 clock wires met the rerouted signal wires at 493 spacing markers on M6 and M7 at
 sign-off, while the router ended at 0 violations, so the clock nets lose
-their wires too (not yet run).
+their wires too. Route 11 routed so passed the routing check at sign-off.
 
 The second, the timing ECO (``flow/scripts/eco_vt.tcl``, ``make eco``), runs on
 the first one's routed and extracted database and changes threshold voltages
@@ -820,7 +825,8 @@ valid: each round is judged on them, read again after the swaps, and the slack
 the ECO reports is that of the database it writes. A cell on a setup path under
 5 ps takes its next faster twin; a register does so only where its output keeps
 20 ps of hold. A cell on a hold path under 5 ps at FF takes its next slower
-twin, and gives it back if it then sits on a setup path under 5 ps. The driver
+twin, and gives it back if it then sits on a setup path under 5 ps or is the
+register that captures one, since its setup time grows as well. The driver
 of a pin over its slew limit takes its next faster twin. Clock cells, clock
 gates, macros and delay cells are left alone. Its database is the one that
 sign-off reads. The ECO that it replaced resized and buffered with the resizer
@@ -944,7 +950,8 @@ Parasitics after placement and after the tree are estimates from placement.
        (route-4); -31.6 ps routed and -4.4 ps on 2 endpoints on the ECO
        database at sign-off (route-6); -39.1 ps routed and -10.9 ps on 2
        endpoints on the ECO database at sign-off (route-7); -37.3 ps routed
-       and +5.5 ps, met, on the ECO database at sign-off (route-8)
+       and +5.5 ps, met, on the ECO database at sign-off (route-8); +2.6 ps
+       on the last ECO database at sign-off, met (route-11)
    * - Insertion delay
      - 350 ps
      - clock tree
@@ -955,26 +962,27 @@ Parasitics after placement and after the tree are estimates from placement.
        of 12 (route-6); 392.8 ps routed against 381.7 ps estimated, with leaf
        groups across macros and last-level nets split (route-7); 347.5 ps
        routed against 348.4 ps estimated, met, with one trunk buffer and none
-       of the tree builder's repeaters (route-8)
+       of the tree builder's repeaters (route-8); 340.9 ps after both ECOs,
+       met, with the tree's dummy loads off its latest branch (route-11)
    * - Skew over flops and macro clock pins
      - 80 ps
      - clock tree
      - 61.8 ps at SS, 58.3 ps at FF routed (route-2); 51.2 ps and 50.9 ps
        (route-3); 102.3 ps and 99.2 ps (route-4); 86.6 ps and 80.4 ps
        (route-6); 66.1 ps and 64.9 ps (route-7); 58.1 ps and 49.9 ps
-       (route-8)
+       (route-8); 51.3 ps and 44.9 ps (route-11)
    * - Hold-buffer share
      - under 10% of cell area
      - clock tree
      - 4.85% routed, 6,040 repair buffers and 5,408 macro input delay cells
        (route-2); 4.92% routed (route-3); 5.48% (route-4); 4.88% (route-6);
-       4.79% (route-7); 4.56% (route-8)
+       4.79% (route-7); 4.56% (route-8); 5.11% (route-11)
    * - SLVT share
      - at most 25% of cells
      - routing
      - 1.3%, the clock buffers and leaf gates (route-2); 1.5% (route-3);
        1.6% after the threshold-voltage ECO (route-4 and route-6); 1.7%
-       (route-7); 1.7% (route-8)
+       (route-7); 1.7% (route-8); 1.6% (route-11)
    * - Static IR drop
      - 3% per rail
      - routing
@@ -983,7 +991,8 @@ Parasitics after placement and after the tree are estimates from placement.
        on the routed route-3 database; VDD 2.36% and VSS 2.47% at 130.1 mW
        (route-4 sign-off); VDD 2.37% and VSS 2.50% at 131.8 mW (route-6
        sign-off); VDD 2.37% and VSS 2.48% at 131.5 mW (route-7 sign-off);
-       VDD 2.38% and VSS 2.48% at 130.2 mW (route-8 sign-off)
+       VDD 2.38% and VSS 2.48% at 130.2 mW (route-8 sign-off); VDD 2.38% and
+       VSS 2.48% at 130.3 mW (route-11 sign-off)
    * - Read hit latency
      - 7 cycles
      - testbench
@@ -1025,7 +1034,13 @@ with new cells (delay cells sized to each hold endpoint, every signal net routed
 again) and then the threshold-voltage ECO: setup (+2.7 ps), hold (+4.2 ps at
 FF) and slew pass at sign-off, routing fails on 493 spacing markers between
 kept clock wires and rerouted signal wires, and insertion delay comes out at
-350.7 ps (runs/route-10.rst). The block is not signed off.
+350.7 ps (runs/route-10.rst). Route 11 runs the same ECOs on the same database with
+every net routed again and the tree's dummy loads taken off its latest
+branch, and the sign-off command passes on its last database (SIGNOFF PASS),
+with insertion delay at 340.9 ps and skew at 51.3 ps in the project's clock
+check (runs/route-11.rst). Its stages after the detailed route were started by
+hand, and ``make signoff`` has not yet run through every stage from a clean
+checkout with the current files.
 
 RTL freeze is declared at commit 0e59774, and every later RTL change needs a
 reason from a report, a review finding or a failing test. The frozen netlist

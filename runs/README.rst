@@ -244,8 +244,20 @@ final density overflow.
      - 0 (router); 493 spacing markers on M6 and M7 at sign-off
      - 17,399 (last database)
      - 479.1 x 239.5
+   * - route-11
+     - 0e59774, flow 5c7e663 to detailed route (route-8's database), ECO with new cells 2f98c65,
+       threshold-voltage ECO d97a184
+     - both ECOs by hand, every net routed again and the tree's dummy loads taken off its latest
+       branch; sign-off in the project's folder, own checks, views
+     - -40.9 after the new cells; +2.6 (sign-off, met) on the last database
+     - 0 on the last database
+     - -0.4 ps after the new cells; +2.5 ps at FF, met (clock skew 51.3 ps, insertion 340.9 ps)
+     - 0 (global route, route-8)
+     - 0 (router); 0 at sign-off, SIGNOFF PASS
+     - 17,395 (last database)
+     - 479.1 x 239.5
 
 Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst, tree-3.rst, route-1.rst, route-2.rst, route-3.rst,
-route-4.rst, route-6.rst, route-7.rst, route-8.rst, route-10.rst. The tree runs took a trial netlist past
+route-4.rst, route-6.rst, route-7.rst, route-8.rst, route-10.rst, route-11.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.

@@ -6,55 +6,52 @@ from the crossbar, answers a read hit in 7 cycles, and talks to its memory contr
 The data sits in 16 fakeram7_256x256 macros in four banks and the tags in 8 fakeregfile_128x64 macros, one per
 way.
 
-**The block is not signed off.** The latest run, route-10 (runs/route-10.rst), takes route-8's routed database
-(flow of 5c7e663 from synthesis on a clean clone, runs/route-8.rst) through both ECOs in their new order with the
-files of 0e2f03e: the ECO with new cells (`make eco-route`: 1,591 delay cells sized to each hold endpoint's
-deficit, 14 repeaters, every signal net routed again), then the threshold-voltage ECO (`make eco`) on its
-extraction. The sign-off command on that database: SIGNOFF FAIL (27 passed; failed: routing). Setup (+2.7 ps at
-SS), hold (+4.2 ps at FF), slew, capacitance, clock slew, port skew, the static drop, DRC, LVS and the rest pass,
-hold and slew for the first time. Routing fails on 493 spacing markers on M6 and M7, each between a kept clock
-wire and a newly routed signal wire: the ECO kept the clock nets' wires. The own clock check fails insertion delay
-by 0.7 ps (350.7 ps against 350); skew (60.0 ps), scan shift (17 chains) and the reset check pass. With the
-routing row in signoff/pending, `signoff run --only routing` on the same database gives SIGNOFF PARTIAL with
-routing open under its row and nothing failing. The ECO now destroys the clock nets' wires too (848b533), which
-has not been run yet.
+**The sign-off command passes on route-11's last database** (runs/route-11.rst): SIGNOFF PASS, 28 checks passed
+and none open, with signoff/pending empty, and the project's own checks pass on the same database (insertion
+delay 340.9 ps, skew 51.3 ps, scan shift through all 17 chains, the reset check). Route-11 takes route-8's
+routed database (`make signoff` on a clean clone of 5c7e663, whose flow files up to the detailed route are
+unchanged since, runs/route-8.rst) through both ECOs of d97a184: the ECO with new cells (`make eco-route`: the
+tree's dummy loads taken off its latest branch, 1,576 delay cells sized to each hold endpoint, 14 repeaters,
+every net routed again), then the threshold-voltage ECO (`make eco`) on its extraction. Each stage was started
+by hand with the Makefile's commands; `make signoff` has not yet run through every stage from a clean checkout.
 
 Release 1.0 is the commit tagged `v1.0` and its run, route-6 (runs/route-6.rst): `make signoff` on a clean clone
 of 044ba3f, with insertion 398.2 ps, skew 86.6 ps, clock slew at TT, hold -31.8 ps, setup -4.4 ps and slew on 4
 pins open.
 
-![Layout of route-10: the 24 macros, the channels and the cells by unit](runs/route-10-floorplan.png)
+![Layout of route-11: the 24 macros, the channels and the cells by unit](runs/route-11-floorplan.png)
 
 ## Targets and results
 
-Figures are those of route-10 (flow through detailed route of commit 5c7e663 on route-8, both ECOs of 0e2f03e,
-RTL 0e59774), from the sign-off command on its last database unless a project target says otherwise.
+Figures are those of route-11 (flow through detailed route of commit 5c7e663 on route-8, ECO with new cells of
+2f98c65, threshold-voltage ECO of d97a184, RTL 0e59774), from the sign-off command on its last database unless a
+project target says otherwise.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and shift | slack >= 0 | func: +2.7 ps at SS (-37.3 ps routed before the ECOs), +73.4 ps at TT, +100.9 ps at FF, met; shift met | route-10, sign-off |
-| hold, both modes | slack >= 0 | +4.2 ps at FF, +10.7 ps at TT, +20.6 ps at SS, met (-13.0 ps at FF on route-8) | route-10, sign-off |
-| clock skew over flops and macro clock pins | 80 ps | 60.0 ps at SS, 50.9 ps at FF, met | route-10, `make check-clock` |
-| insertion delay | 350 ps | 350.7 ps at SS, missed by 0.7 ps (347.5 ps on route-8 before the ECOs, 348.4 ps on the tree's estimate) | route-10, `make check-clock` |
-| port skew at the port registers (sign-off) | 47.2 ps | 20.3 ps, met | route-10, sign-off |
-| clock slew | 60 ps at TT | 56.0 ps, met | route-10, sign-off |
-| slew | 320 ps | met at every corner, worst 309 ps at SS (route-8: 8 clock gate SE pins over) | route-10, sign-off |
-| hold buffers | under 10% of cell area | 5.12% (5,404 repair buffers, 5,408 macro input delay cells, 1,591 ECO delay cells) | route-10, `make check-clock` |
-| SLVT cells | at most 25% | 1.6% (1,890 of 115,386 cells) | route-10, `make check-clock` |
-| static IR drop per rail | 3% | VDD 2.38%, VSS 2.48%, at 130.4 mW on the workload | route-10, sign-off |
-| read hit latency | at most 7 cycles | 7 (`FIGURE hit_latency_cycles`) | route-10, sign-off bench |
-| hit throughput | 32 B per cycle | 32 (`FIGURE hit_bytes_per_cycle`) | route-10, sign-off bench |
-| utilization at freeze | 54% | 54.0% of a 479.1 x 239.5 um core (die 483.5 x 243.8 um) at the frozen RTL; 56.4% routed | trial-10, route-8 |
-| outline (locked goals) | die 117,500 to 118,000 um2, aspect 1.95 to 2.05 | 117,873 um2, 1.983 | route-10, sign-off goals |
-| standard cells | about 50,000 | 95,768 after synthesis at ATOMIC_LANES = 4, 115,386 on the last database with the tree, repair and hold cells | route-10 |
+| setup at SS, func and shift | slack >= 0 | func: +2.6 ps at SS (-37.3 ps routed before the ECOs), +73.3 ps at TT, +100.2 ps at FF, met; shift met | route-11, sign-off |
+| hold, both modes | slack >= 0 | +2.5 ps at FF, +11.0 ps at TT, +20.0 ps at SS, met (-13.0 ps at FF on route-8) | route-11, sign-off |
+| clock skew over flops and macro clock pins | 80 ps | 51.3 ps at SS, 44.9 ps at FF, met | route-11, `make check-clock` |
+| insertion delay | 350 ps | 340.9 ps at SS, met (350.7 ps on route-10, 347.5 ps on route-8 before the ECOs) | route-11, `make check-clock` |
+| port skew at the port registers (sign-off) | 47.2 ps | 19.7 ps, met | route-11, sign-off |
+| clock slew | 60 ps at TT | 55.9 ps, met | route-11, sign-off |
+| slew | 320 ps | met at every corner, worst 309.9 ps at SS (route-8: 8 clock gate SE pins over) | route-11, sign-off |
+| hold buffers | under 10% of cell area | 5.11% (5,404 repair buffers, 5,408 macro input delay cells, 1,576 ECO delay cells) | route-11, `make check-clock` |
+| SLVT cells | at most 25% | 1.6% (1,903 of 115,364 cells) | route-11, `make check-clock` |
+| static IR drop per rail | 3% | VDD 2.38%, VSS 2.48%, at 130.3 mW on the workload | route-11, sign-off |
+| read hit latency | at most 7 cycles | 7 (`FIGURE hit_latency_cycles`) | route-11, sign-off bench |
+| hit throughput | 32 B per cycle | 32 (`FIGURE hit_bytes_per_cycle`) | route-11, sign-off bench |
+| utilization at freeze | 54% | 54.0% of a 479.1 x 239.5 um core (die 483.5 x 243.8 um) at the frozen RTL; 56.5% on the last database | trial-10, route-11 |
+| outline (locked goals) | die 117,500 to 118,000 um2, aspect 1.95 to 2.05 | 117,873 um2, 1.983 | route-11, sign-off goals |
+| standard cells | about 50,000 | 95,768 after synthesis at ATOMIC_LANES = 4, 115,364 on the last database with the tree, repair and hold cells | route-11 |
 | macro area | at least 46,935 um2 | 46,935 um2 | trial-3 |
-| bench, coverage and mutants | all runs pass, 90% lines and branches, 85% and 70% caught | 15 runs pass, 100% lines and branches, every mutant caught; gate-level runs pass on both netlists (22 of 22) | route-10, sign-off |
-| scan shift (own) | all 17 chains | 17 of 17 shift without a mismatch in the final netlist (22,105 scan flops) | route-10, `make scan-sim` |
-| four-state reset (own) | no unknown control output | passes; its bad copy fails | route-10, `make reset-xcheck` |
-| DRC, LVS | no class beyond a stock block's | pass (DRC on 245 sampled windows) | route-10, sign-off |
-| routing (sign-off) | no marker | 493 spacing markers on M6 and M7 between kept clock wires and rerouted signal wires; passed on route-8 | route-10, sign-off |
+| bench, coverage and mutants | all runs pass, 90% lines and branches, 85% and 70% caught | 15 runs pass, 100% lines and branches, every mutant caught; gate-level runs pass on both netlists (22 of 22) | route-11, sign-off |
+| scan shift (own) | all 17 chains | 17 of 17 shift without a mismatch in the final netlist (22,105 scan flops) | route-11, `make scan-sim` |
+| four-state reset (own) | no unknown control output | passes; its bad copy fails | route-11, `make reset-xcheck` |
+| DRC, LVS | no class beyond a stock block's | pass (DRC on 245 sampled windows) | route-11, sign-off |
+| routing (sign-off) | no marker | 0 violations, 0 opens, 0 shorts (route-10: 493 spacing markers beside kept clock wires) | route-11, sign-off |
 
-Route-10's sign-off ran in the project's folder, so its lock check was judged and passed.
+Route-11's sign-off ran in the project's folder, so its lock check was judged and passed.
 
 ## Test command
 
@@ -73,11 +70,12 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finis
 `build/flow/`); `make check-clock DB=...` and `check-clock-bad` (skew over flops and macro clock pins, insertion,
 hold-buffer and SLVT shares, utilization, and the hand-off clock report); `make scan-sim SCAN_DB=...` (a shift
 through all 17 chains of a netlist); `make signoff` (the flow and both ECOs to GDS, the whole sign-off run and the own checks);
-`make eco` (the timing ECO on the routed database: threshold-voltage swaps judged on the extracted
-parasitics, which move no cell and change no wire, then the final report and GDS); `make eco-route` (the second ECO, on the first one's
-database: repeaters on slow wires into setup endpoints, delay buffers at the clock pins of gate copies whose
-enables miss setup, and delay cells in front of hold endpoints, legalized alone and routed incrementally, then the
-final report and GDS; `make signoff` signs off its database); `make ir-estimate DB=...` (the drop at TT with a workload's activity, before sign-off); `make views` (GDS, LEF, the SS and FF Liberty, netlist, SPEF, the SDC of each mode and the clock report, from the ECO database; in the GDS the two memory macros, fakeram7_256x256 and fakeregfile_128x64, are black boxes with their LEF abstracts only, and the chip merges their layouts; doc/integration.rst lists the views); `make floorplan-image DB=...` (the floorplan picture); `make power-sources` (the M9 feed points
+`make eco` (the timing ECO on the ECO with new cells' database: threshold-voltage swaps judged on the
+extracted parasitics, which move no cell and change no wire, then the final report and GDS); `make eco-route` (the ECO with new cells, which runs
+first, on the flow's routed database: the tree's dummy loads taken off its latest branches, repeaters on slow wires
+into setup endpoints and on loads over 280 ps of slew, delay buffers at the clock pins of gate copies whose
+enables miss setup, and delay cells in front of hold endpoints, legalized alone, every net routed again from the
+global route, then the final report and GDS; `make eco` runs on its database, and `make signoff` signs off that); `make ir-estimate DB=...` (the drop at TT with a workload's activity, before sign-off); `make views` (GDS, LEF, the SS and FF Liberty, netlist, SPEF, the SDC of each mode and the clock report, from the ECO database; in the GDS the two memory macros, fakeram7_256x256 and fakeregfile_128x64, are black boxes with their LEF abstracts only, and the chip merges their layouts; doc/integration.rst lists the views); `make floorplan-image DB=...` (the floorplan picture); `make power-sources` (the M9 feed points
 in signoff/l2_slice.toml); `make model` (the Murphi protocol models, outside CI); `make place-timing`,
 `make place-image` and `make layout-image DB=...` for a run record.
 
@@ -113,24 +111,19 @@ counterexamples fixed and each turned into a bench test), the full RTL with ever
 reference model and the self-checking testbench with coverage (100% of lines and branches) and mutants in CI, the
 four-state reset check, the scan-shift simulation through all 17 chains of the final netlist, the constraints of
 both modes, the flow from RTL to GDS with scan replacement, 17 stitched chains and the floorplan and scan
-checks in CI, and the hand-off views (`make views`, doc/integration.rst). On route-10 sign-off passes setup and hold at
-every corner, slew and capacitance, DRC (no rule beyond a stock block's, on 245 sampled windows), LVS, grid,
-macros, placement, the gate-level runs, equivalence, the RTL match, structure, crossings, sdc, constrained,
-exceptions, corners, parasitics, power, goals, size, clock slew, port skew and the static drop (VDD 2.38%, VSS
-2.48%); the own clock check passes skew (60.0 ps).
+checks in CI, and the hand-off views (`make views`, doc/integration.rst, built from route-11's last database). On
+route-11 the sign-off command passes every check (SIGNOFF PASS), and the own checks pass insertion delay
+(340.9 ps), skew (51.3 ps), the hold-buffer and SLVT shares, scan shift and the reset check.
 
-Open (signoff/pending, runs/route-10.rst):
+Open:
 
-- Routing: 493 spacing markers on M6 and M7 (Metal_Spacing 480, Corner_Spacing 7, end-of-line 6), each between
-  a clock tree net and a signal net that the ECO with new cells routed again while the clock nets kept their
-  wires; the detailed router itself ended at 0 violations. The next run destroys the clock nets' wires too, as
-  the flow's detailed route has them (about 63 minutes of detailed route at 12 threads, 41 GB).
-- Insertion delay: 350.7 ps against 350 ps on the last database (347.5 ps on route-8's routed database; the
-  ECOs moved the latest sink 3.2 ps later). The two slowest stages of the latest path, the split driver of the
-  last level and the cluster buffer below it (66 and 67 ps, mostly wire across bank 2), are where it has to
-  come from, in the tree stage.
-- Five hold endpoints stay under the threshold-voltage ECO's 5 ps margin with no cell to slow (worst +4.2 ps
-  at sign-off).
+- `make signoff` has not run from a clean checkout through every stage with the current files. Route-11's
+  database comes from route-8's clean-clone flow of 5c7e663 (whose flow files up to the detailed route are
+  unchanged) and the ECO stages of d97a184 started by hand.
+- Margins are thin: setup +2.6 ps at SS on a crossbar input path, hold +2.5 ps at FF, and 27 hold endpoints
+  under the threshold-voltage ECO's 5 ps margin with no cell left to slow. Insertion delay has 9 ps to spare,
+  about 6 ps of which come from the ECO's removal of dummy loads; the tree stage has not changed since route-8
+  (347.5 ps routed).
 - Much of bank 0's and bank 3's logic is placed in the channels of banks 1 and 2 (the floorplan picture), so
   the outer banks' macro paths cross the 4 um gaps. This is not yet treated.
 - The cell count is about twice the plan's estimate of 50,000, so `ATOMIC_LANES` is at its floor of 4.
