@@ -176,6 +176,21 @@ fails as it must (a data macro clocked past the tree, 23 flops cut off). Scan sh
 
    Route 11's last database, routing left out (``make floorplan-image``).
 
+``make signoff`` was then run in the same clone at 6e36e1e, on the build folder that holds
+route 8's stages. Make found the stages through the detailed route up to date, merged the base
+GDS again, and ran the ECO with new cells, the threshold-voltage ECO, the sign-off command
+(8 jobs) and the own checks, in 2 h 15 min with a peak of 41.0 GB, beside the CI script. Its
+threshold-voltage ECO swapped the same 534 cells, and its final netlist is identical to the one
+signed off above. It ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS l2_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   sign-off exit 0, clock check 0 and 0, scan shift 0, reset check 0
+
+There the record check compared the database with the committed runs/signoff.csv and passed, and
+the lock check had nothing to compare with outside the project's folder.
+
 Not run: ``make signoff`` from a clean checkout through every stage. The stages from synthesis
 to the detailed route are route 8's, made by ``make signoff`` on a clean clone of 5c7e663, and
 their files have not changed since.

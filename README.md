@@ -12,8 +12,10 @@ delay 340.9 ps, skew 51.3 ps, scan shift through all 17 chains, the reset check)
 routed database (`make signoff` on a clean clone of 5c7e663, whose flow files up to the detailed route are
 unchanged since, runs/route-8.rst) through both ECOs of d97a184: the ECO with new cells (`make eco-route`: the
 tree's dummy loads taken off its latest branch, 1,576 delay cells sized to each hold endpoint, 14 repeaters,
-every net routed again), then the threshold-voltage ECO (`make eco`) on its extraction. Each stage was started
-by hand with the Makefile's commands; `make signoff` has not yet run through every stage from a clean checkout.
+every net routed again), then the threshold-voltage ECO (`make eco`) on its extraction. `make signoff` in the same
+clone, with route-8's stages up to date in its build folder, then ran both ECOs, the sign-off command and the own
+checks to the same netlist and SIGNOFF PASS (2 h 15 min). `make signoff` has not yet run through every stage from
+a clean checkout.
 
 Release 1.0 is the commit tagged `v1.0` and its run, route-6 (runs/route-6.rst): `make signoff` on a clean clone
 of 044ba3f, with insertion 398.2 ps, skew 86.6 ps, clock slew at TT, hold -31.8 ps, setup -4.4 ps and slew on 4
@@ -61,9 +63,10 @@ This is what `.ci/run` calls. It runs the four-state reset check (`make reset-xc
 which must fail) and `signoff run signoff/l2_slice.toml --only lock,design,bench,coverage,mutants` beside the
 flow through placement (`make place`). Once the database is placed, three checks run side by side:
 `flow/scripts/check_placed.tcl` on it, the same script on a damaged copy that it must reject
-(`make check-placed-bad`), and `signoff run --early`. `.ci/run` on a clean clone of 95fdc44 with an empty
-HOME passed in 13 min 19 s, apt-get included, beside a sign-off run of the routing check (15 min 48 s on cff759e
-beside route-8's global route; 14 min 10 s on c74091e with nothing else heavy on the machine). Of the bench half's checks, the mutants took longest (207 s), so the flow through
+(`make check-placed-bad`), and `signoff run --early`. `.ci/run` on a clean clone of 6e36e1e with an empty
+HOME passed in 15 min 56 s, apt-get included, beside route-11's `make signoff` (13 min 19 s on 95fdc44 beside a
+sign-off run of the routing check, 15 min 48 s on cff759e beside route-8's global route, 14 min 10 s on c74091e
+with nothing else heavy on the machine). Of the bench half's checks, the mutants took longest (207 s), so the flow through
 placement sets CI's time. Earlier runs of `.ci/run` with the three placement checks one after another took 25 minutes (4217bcb).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` (databases under
