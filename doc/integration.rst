@@ -18,7 +18,10 @@ The views below were built from route-11's last database, on which the
 sign-off command passes (SIGNOFF PASS, ``runs/route-11.rst``). That database
 is route-8's routed database (``make signoff`` on a clean clone of 5c7e663,
 ``runs/route-8.rst``) taken through both ECOs of d97a184, each stage started
-by hand with the Makefile's commands. Release 1.0 (route-6) carries the misses
+by hand with the Makefile's commands. ``make signoff`` on a clean checkout
+(route-12, ``runs/route-12.rst``) ran every stage in one run to the same
+sign-off figures; the views were not written again from its database.
+Release 1.0 (route-6) carries the misses
 of its own run. Every measured figure below names the run that produced it.
 
 .. figure:: ../runs/route-11-floorplan.png

@@ -1039,8 +1039,10 @@ every net routed again and the tree's dummy loads taken off its latest
 branch, and the sign-off command passes on its last database (SIGNOFF PASS),
 with insertion delay at 340.9 ps and skew at 51.3 ps in the project's clock
 check (runs/route-11.rst). Its stages after the detailed route were started by
-hand, and ``make signoff`` has not yet run through every stage from a clean
-checkout with the current files.
+hand. Route 12 is ``make signoff`` on a clean checkout of 8a8be53 through every
+stage in one run (5 h 02 min): SIGNOFF PASS with every own check passing, and
+every count and figure equal to route 8's flow and route 11's ECOs
+(runs/route-12.rst).
 
 RTL freeze is declared at commit 0e59774, and every later RTL change needs a
 reason from a report, a review finding or a failing test. The frozen netlist

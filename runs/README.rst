@@ -256,8 +256,19 @@ final density overflow.
      - 0 (router); 0 at sign-off, SIGNOFF PASS
      - 17,395 (last database)
      - 479.1 x 239.5
+   * - route-12
+     - 0e59774, flow, both ECOs and sign-off of 8a8be53
+     - ``make signoff`` on a new checkout with an empty build folder, every stage in one run
+       (5 h 02 min): flow, both ECOs, sign-off in the project's folder, own checks
+     - -37.3 routed, -40.9 after the new cells; +2.6 (sign-off, met) on the last database
+     - 0 on the last database
+     - -0.4 ps after the new cells; +2.5 ps at FF, met (clock skew 51.3 ps, insertion 340.9 ps)
+     - 0 (global route)
+     - 0 (router); 0 at sign-off, SIGNOFF PASS
+     - 17,395 (last database)
+     - 479.1 x 239.5
 
 Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst, tree-3.rst, route-1.rst, route-2.rst, route-3.rst,
-route-4.rst, route-6.rst, route-7.rst, route-8.rst, route-10.rst, route-11.rst. The tree runs took a trial netlist past
+route-4.rst, route-6.rst, route-7.rst, route-8.rst, route-10.rst, route-11.rst, route-12.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.

@@ -6,52 +6,49 @@ from the crossbar, answers a read hit in 7 cycles, and talks to its memory contr
 The data sits in 16 fakeram7_256x256 macros in four banks and the tags in 8 fakeregfile_128x64 macros, one per
 way.
 
-**The sign-off command passes on route-11's last database** (runs/route-11.rst): SIGNOFF PASS, 28 checks passed
-and none open, with signoff/pending empty, and the project's own checks pass on the same database (insertion
-delay 340.9 ps, skew 51.3 ps, scan shift through all 17 chains, the reset check). Route-11 takes route-8's
-routed database (`make signoff` on a clean clone of 5c7e663, whose flow files up to the detailed route are
-unchanged since, runs/route-8.rst) through both ECOs of d97a184: the ECO with new cells (`make eco-route`: the
-tree's dummy loads taken off its latest branch, 1,576 delay cells sized to each hold endpoint, 14 repeaters,
-every net routed again), then the threshold-voltage ECO (`make eco`) on its extraction. `make signoff` in the same
-clone, with route-8's stages up to date in its build folder, then ran both ECOs, the sign-off command and the own
-checks to the same netlist and SIGNOFF PASS (2 h 15 min). `make signoff` has not yet run through every stage from
-a clean checkout.
+**`make signoff` passes from a clean checkout** (route-12, runs/route-12.rst): on a new checkout of 8a8be53 with an
+empty build folder, one `make signoff` ran the frozen netlist (RTL 0e59774) through synthesis, the flow to the
+detailed route, the ECO with new cells (`make eco-route`: the tree's dummy loads taken off its latest branch, 1,576
+delay cells sized to each hold endpoint, 14 repeaters, every net routed again), the threshold-voltage ECO (`make
+eco`), the sign-off command and the own checks in 5 h 02 min, peak 40.7 GB: SIGNOFF PASS, 29 checks passed (lock
+and record among them) and none open, signoff/pending empty, and the own checks pass (insertion delay 340.9 ps,
+skew 51.3 ps, scan shift through all 17 chains, the reset check). Every count and figure along the way equals
+route-8's flow and route-11's ECOs (runs/route-8.rst, runs/route-11.rst), which were run as separate pieces.
 
 Release 1.0 is the commit tagged `v1.0` and its run, route-6 (runs/route-6.rst): `make signoff` on a clean clone
 of 044ba3f, with insertion 398.2 ps, skew 86.6 ps, clock slew at TT, hold -31.8 ps, setup -4.4 ps and slew on 4
 pins open.
 
-![Layout of route-11: the 24 macros, the channels and the cells by unit](runs/route-11-floorplan.png)
+![Layout of route-12 (the same picture as route-11's): the 24 macros, the channels and the cells by unit](runs/route-11-floorplan.png)
 
 ## Targets and results
 
-Figures are those of route-11 (flow through detailed route of commit 5c7e663 on route-8, ECO with new cells of
-2f98c65, threshold-voltage ECO of d97a184, RTL 0e59774), from the sign-off command on its last database unless a
-project target says otherwise.
+Figures are those of route-12 (`make signoff` on a clean checkout of 8a8be53, RTL 0e59774), from the sign-off
+command on its last database unless a project target says otherwise; they equal route-11's.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func and shift | slack >= 0 | func: +2.6 ps at SS (-37.3 ps routed before the ECOs), +73.3 ps at TT, +100.2 ps at FF, met; shift met | route-11, sign-off |
-| hold, both modes | slack >= 0 | +2.5 ps at FF, +11.0 ps at TT, +20.0 ps at SS, met (-13.0 ps at FF on route-8) | route-11, sign-off |
-| clock skew over flops and macro clock pins | 80 ps | 51.3 ps at SS, 44.9 ps at FF, met | route-11, `make check-clock` |
-| insertion delay | 350 ps | 340.9 ps at SS, met (350.7 ps on route-10, 347.5 ps on route-8 before the ECOs) | route-11, `make check-clock` |
-| port skew at the port registers (sign-off) | 47.2 ps | 19.7 ps, met | route-11, sign-off |
-| clock slew | 60 ps at TT | 55.9 ps, met | route-11, sign-off |
-| slew | 320 ps | met at every corner, worst 309.9 ps at SS (route-8: 8 clock gate SE pins over) | route-11, sign-off |
-| hold buffers | under 10% of cell area | 5.11% (5,404 repair buffers, 5,408 macro input delay cells, 1,576 ECO delay cells) | route-11, `make check-clock` |
-| SLVT cells | at most 25% | 1.6% (1,903 of 115,364 cells) | route-11, `make check-clock` |
-| static IR drop per rail | 3% | VDD 2.38%, VSS 2.48%, at 130.3 mW on the workload | route-11, sign-off |
-| read hit latency | at most 7 cycles | 7 (`FIGURE hit_latency_cycles`) | route-11, sign-off bench |
-| hit throughput | 32 B per cycle | 32 (`FIGURE hit_bytes_per_cycle`) | route-11, sign-off bench |
-| utilization at freeze | 54% | 54.0% of a 479.1 x 239.5 um core (die 483.5 x 243.8 um) at the frozen RTL; 56.5% on the last database | trial-10, route-11 |
-| outline (locked goals) | die 117,500 to 118,000 um2, aspect 1.95 to 2.05 | 117,873 um2, 1.983 | route-11, sign-off goals |
-| standard cells | about 50,000 | 95,768 after synthesis at ATOMIC_LANES = 4, 115,364 on the last database with the tree, repair and hold cells | route-11 |
+| setup at SS, func and shift | slack >= 0 | func: +2.6 ps at SS (-37.3 ps routed before the ECOs), +73.3 ps at TT, +100.2 ps at FF, met; shift met | route-12, sign-off |
+| hold, both modes | slack >= 0 | +2.5 ps at FF, +11.0 ps at TT, +20.0 ps at SS, met (-13.0 ps at FF on route-8) | route-12, sign-off |
+| clock skew over flops and macro clock pins | 80 ps | 51.3 ps at SS, 44.9 ps at FF, met | route-12, `make check-clock` |
+| insertion delay | 350 ps | 340.9 ps at SS, met (350.7 ps on route-10, 347.5 ps on route-8 before the ECOs) | route-12, `make check-clock` |
+| port skew at the port registers (sign-off) | 47.2 ps | 19.7 ps, met | route-12, sign-off |
+| clock slew | 60 ps at TT | 55.9 ps, met | route-12, sign-off |
+| slew | 320 ps | met at every corner, worst 309.9 ps at SS (route-8: 8 clock gate SE pins over) | route-12, sign-off |
+| hold buffers | under 10% of cell area | 5.11% (5,404 repair buffers, 5,408 macro input delay cells, 1,576 ECO delay cells) | route-12, `make check-clock` |
+| SLVT cells | at most 25% | 1.6% (1,903 of 115,364 cells) | route-12, `make check-clock` |
+| static IR drop per rail | 3% | VDD 2.38%, VSS 2.48%, at 130.3 mW on the workload | route-12, sign-off |
+| read hit latency | at most 7 cycles | 7 (`FIGURE hit_latency_cycles`) | route-12, sign-off bench |
+| hit throughput | 32 B per cycle | 32 (`FIGURE hit_bytes_per_cycle`) | route-12, sign-off bench |
+| utilization at freeze | 54% | 54.0% of a 479.1 x 239.5 um core (die 483.5 x 243.8 um) at the frozen RTL; 56.5% on the last database | trial-10, route-12 |
+| outline (locked goals) | die 117,500 to 118,000 um2, aspect 1.95 to 2.05 | 117,873 um2, 1.983 | route-12, sign-off goals |
+| standard cells | about 50,000 | 95,768 after synthesis at ATOMIC_LANES = 4, 115,364 on the last database with the tree, repair and hold cells | route-12 |
 | macro area | at least 46,935 um2 | 46,935 um2 | trial-3 |
-| bench, coverage and mutants | all runs pass, 90% lines and branches, 85% and 70% caught | 15 runs pass, 100% lines and branches, every mutant caught; gate-level runs pass on both netlists (22 of 22) | route-11, sign-off |
-| scan shift (own) | all 17 chains | 17 of 17 shift without a mismatch in the final netlist (22,105 scan flops) | route-11, `make scan-sim` |
-| four-state reset (own) | no unknown control output | passes; its bad copy fails | route-11, `make reset-xcheck` |
-| DRC, LVS | no class beyond a stock block's | pass (DRC on 245 sampled windows) | route-11, sign-off |
-| routing (sign-off) | no marker | 0 violations, 0 opens, 0 shorts (route-10: 493 spacing markers beside kept clock wires) | route-11, sign-off |
+| bench, coverage and mutants | all runs pass, 90% lines and branches, 85% and 70% caught | 15 runs pass, 100% lines and branches, every mutant caught; gate-level runs pass on both netlists (22 of 22) | route-12, sign-off |
+| scan shift (own) | all 17 chains | 17 of 17 shift without a mismatch in the final netlist (22,105 scan flops) | route-12, `make scan-sim` |
+| four-state reset (own) | no unknown control output | passes; its bad copy fails | route-12, `make reset-xcheck` |
+| DRC, LVS | no class beyond a stock block's | pass (DRC on 245 sampled windows) | route-12, sign-off |
+| routing (sign-off) | no marker | 0 violations, 0 opens, 0 shorts (route-10: 493 spacing markers beside kept clock wires) | route-12, sign-off |
 
 Route-11's sign-off ran in the project's folder, so its lock check was judged and passed.
 
@@ -114,19 +111,19 @@ counterexamples fixed and each turned into a bench test), the full RTL with ever
 reference model and the self-checking testbench with coverage (100% of lines and branches) and mutants in CI, the
 four-state reset check, the scan-shift simulation through all 17 chains of the final netlist, the constraints of
 both modes, the flow from RTL to GDS with scan replacement, 17 stitched chains and the floorplan and scan
-checks in CI, and the hand-off views (`make views`, doc/integration.rst, built from route-11's last database). On
-route-11 the sign-off command passes every check (SIGNOFF PASS), and the own checks pass insertion delay
-(340.9 ps), skew (51.3 ps), the hold-buffer and SLVT shares, scan shift and the reset check.
+checks in CI, and the hand-off views (`make views`, doc/integration.rst, built from route-11's last database,
+whose sign-off figures route-12 reproduced). `make signoff` from a clean checkout (route-12) gives SIGNOFF
+PASS on every check, and the own checks pass insertion delay (340.9 ps), skew (51.3 ps), the hold-buffer and
+SLVT shares, scan shift and the reset check.
 
 Open:
 
-- `make signoff` has not run from a clean checkout through every stage with the current files. Route-11's
-  database comes from route-8's clean-clone flow of 5c7e663 (whose flow files up to the detailed route are
-  unchanged) and the ECO stages of d97a184 started by hand.
 - Margins are thin: setup +2.6 ps at SS on a crossbar input path, hold +2.5 ps at FF, and 27 hold endpoints
   under the threshold-voltage ECO's 5 ps margin with no cell left to slow. Insertion delay has 9 ps to spare,
   about 6 ps of which come from the ECO's removal of dummy loads; the tree stage has not changed since route-8
-  (347.5 ps routed).
+  (348.4 ps on the tree's own database, 347.5 ps routed), and clock slew at TT is 55.9 ps against 60.
+- `make signoff` takes about 5 hours on this machine (route-12), 103 minutes of it in the flow's detailed route
+  and 78 in the ECO with new cells, which routes every net again.
 - Much of bank 0's and bank 3's logic is placed in the channels of banks 1 and 2 (the floorplan picture), so
   the outer banks' macro paths cross the 4 um gaps. This is not yet treated.
 - The cell count is about twice the plan's estimate of 50,000, so `ATOMIC_LANES` is at its floor of 4.
