@@ -60,8 +60,9 @@ This is what `.ci/run` calls. It runs the four-state reset check (`make reset-xc
 which must fail) and `signoff run signoff/l2_slice.toml --only lock,design,bench,coverage,mutants` beside the
 flow through placement (`make place`). Once the database is placed, three checks run side by side:
 `flow/scripts/check_placed.tcl` on it, the same script on a damaged copy that it must reject
-(`make check-placed-bad`), and `signoff run --early`. `.ci/run` on a clean clone of 6e36e1e with an empty
-HOME passed in 15 min 56 s, apt-get included, beside route-11's `make signoff` (13 min 19 s on 95fdc44 beside a
+(`make check-placed-bad`), and `signoff run --early`. `.ci/run` on a clean clone of 6ba0556 with an empty
+HOME passed in 15 min 4 s, apt-get included, with nothing else heavy on the machine (15 min 56 s on 6e36e1e
+beside route-11's `make signoff`, 13 min 19 s on 95fdc44 beside a
 sign-off run of the routing check, 15 min 48 s on cff759e beside route-8's global route, 14 min 10 s on c74091e
 with nothing else heavy on the machine). Of the bench half's checks, the mutants took longest (207 s), so the flow through
 placement sets CI's time. Earlier runs of `.ci/run` with the three placement checks one after another took 25 minutes (4217bcb).
