@@ -119,8 +119,14 @@ module l2_data_bank #(
     end
   endgenerate
 
-  assign command_lower_used = |(command_word_enable & LOWER_WORDS);
-  assign command_upper_used = |(command_word_enable & UPPER_WORDS);
+  // CAS ignores the mask bits of odd words, as the request port does when it counts passes
+  wire       command_cas;
+  wire [7:0] command_pass_words;
+
+  assign command_cas = command_opcode == 4'd11;
+  assign command_pass_words = command_word_enable & (command_cas ? 8'h55 : 8'hff);
+  assign command_lower_used = |(command_pass_words & LOWER_WORDS);
+  assign command_upper_used = |(command_pass_words & UPPER_WORDS);
   assign command_two_pass = command_atomic & command_lower_used & command_upper_used;
   assign command_upper_first = command_atomic & ~command_lower_used & command_upper_used;
 

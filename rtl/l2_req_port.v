@@ -66,7 +66,11 @@ module l2_req_port #(
 
   wire incoming_write = xbar_req_opcode == 4'd1;
   wire incoming_atomic = (xbar_req_opcode >= 4'd2) & (xbar_req_opcode <= 4'd11);
-  wire incoming_two_pass = incoming_atomic & (|(incoming_words & LOWER_WORDS)) & (|(incoming_words & ~LOWER_WORDS));
+
+  // CAS ignores the mask bits of odd words, so they count toward no pass
+  wire incoming_cas = xbar_req_opcode == 4'd11;
+  wire [7:0] incoming_pass_words = incoming_words & (incoming_cas ? 8'h55 : 8'hff);
+  wire incoming_two_pass = incoming_atomic & (|(incoming_pass_words & LOWER_WORDS)) & (|(incoming_pass_words & ~LOWER_WORDS));
 
   reg pin_write;
   reg pin_atomic;

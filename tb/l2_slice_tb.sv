@@ -1080,6 +1080,37 @@ module l2_slice_tb;
     end
     logging = 0;
 
+    // twenty back-to-back compare-swaps on one valid sector, each masking word 0 and word 7
+    // CAS ignores the odd word's mask bits, so each acts on word 0 alone and takes one pass. The slice must
+    // then admit one every two cycles, not one every three as for an atomic on both halves.
+    address = address_of(5, 41, 1, 3);
+    send_read(address, 0);
+    wait_idle(2000, "compare-swap warm-up");
+    start_log();
+    // word 0 counts up by swaps, and every fourth compare misses
+    start_value = ref_model.current(address[39:5]);
+    for (int index = 0; index < 20; index++) begin
+      operand = {8{random_word()}};
+      operand[31:0] = (index % 4 == 3) ? ~start_value[31:0] : start_value[31:0];
+      operand[63:32] = start_value[31:0] + 32'd1;
+      if (index % 4 != 3) begin
+        start_value[31:0] = start_value[31:0] + 32'd1;
+      end
+      send(OP_CAS, address, 32'hF000_000F, operand, index % 16);
+    end
+    wait_idle(2000, "back-to-back compare-swaps");
+    if (accept_log.size() != 20) begin
+      error($sformatf("20 back-to-back compare-swaps: %0d accepted", accept_log.size()));
+    end else begin
+      note($sformatf("20 back-to-back compare-swaps with mask F000000F: admitted over %0d cycles",
+                     accept_log[19] - accept_log[0]));
+      if (accept_log[19] - accept_log[0] > 2 * 19 + 2) begin
+        error($sformatf("20 back-to-back compare-swaps with mask F000000F were admitted over %0d cycles, slower than one per two cycles",
+                        accept_log[19] - accept_log[0]));
+      end
+    end
+    logging = 0;
+
     // forwarding chains mixing every kind of operation on one sector
     for (int sector = 0; sector < 4; sector++) begin
       address = address_of(6, 42, 1, sector);
