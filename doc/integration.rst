@@ -293,15 +293,16 @@ released in either order.
    * - ``ring_rst_n``
      - ``ring_clk``
      - low for at least 4 ``ring_clk`` cycles, with the clock running
-     - The node takes the first valid flit as the header of a new packet.
+     - The node takes the first valid flit as the header of a new packet. The
+       master sends no flit before the fourth ``ring_clk`` edge after the pin
+       rises.
 
 For the core domain the order is fixed by the integration requirements of the
 interface specification (``doc/interface.rst``, Integration requirements): the
 crossbar ports and the memory controller are reset with ``core_rst_n``, and
 every L1 is invalidated before it sends its first request. For the ring
-domain, ``ring_rst_n`` resets the whole ring, master included, and the master
-sends nothing until the reset has ended. A ring access to a slice whose core is
-in reset is held and carried out after the tag clear.
+domain, ``ring_rst_n`` resets the whole ring, master included. A ring access
+to a slice whose core is in reset is held and carried out after the tag clear.
 
 Scan
 ====

@@ -274,9 +274,10 @@ Every set keeps its own 7-bit pseudo-LRU tree, cleared to zero by the tag clear
 after a core reset. Bit 0 picks the half of the ways (0 for ways 0 to 3), bits 1
 and 2 pick the quarter within the lower and upper half, and bits 3 to 6 pick the
 way within quarters 0 to 3. Each bit points at the side to evict next. A hit,
-and the allocation of a way to a new line, touch that way: every bit on its path
-is set to point away from it. A sector miss on a line that is present and a fill
-do not touch the tree.
+a replay that hits included, and the allocation of a way to a new line, touch
+that way: every bit on its path is set to point away from it. A fill does not
+touch the tree, and a sector miss touches it only when it is replayed after its
+fill.
 
 A line miss takes the lowest way whose line is not allocated and that no tracker
 entry refers to. When there is none, it takes the way that the tree points at,
@@ -291,8 +292,9 @@ Requests
 A request is accepted at a rising edge of ``core_clk`` at which
 ``xbar_req_valid`` and ``xbar_req_ready`` are both high. Because
 ``xbar_req_ready`` comes from a flop, the crossbar can see it a cycle ahead. A
-request that is accepted is never dropped. Reads, atomics and the reserved
-opcodes get one response each, and writes get none.
+request that is accepted is never dropped. Until it is accepted, a request may
+be changed or withdrawn. Reads, atomics and the reserved opcodes get one
+response each, and writes get none.
 
 Opcodes
 -------
@@ -371,9 +373,11 @@ turns a sector whose word 0 is 5 into one whose word 0 is 9, and returns the
 sector with word 0 = 5. If word 0 had been 6, nothing would change.
 
 A WRITE whose mask is all ones is a full write. It needs no read of the old
-data and does not fetch the sector on a miss. Any other WRITE is a partial
+data and does not fetch the sector on a miss. A full write to a line that is
+present hits, whether or not its sector is valid. Any other WRITE is a partial
 write, including one with mask 0, which changes no byte but still fetches the
-sector on a miss and marks it dirty.
+sector on a miss and marks it dirty. Every atomic marks its sector dirty, also
+one that changes no word.
 
 A READ, and a reserved opcode, sets presence bit id[7:4] of its line when it is
 served. WRITE and the atomics leave the presence mask alone.
@@ -531,9 +535,10 @@ that the order is free, for each case in which requests meet.
      - Reads, atomics and reserved opcodes each reserve one of 8 response slots
        at admission, and at most 8 of them can be between admission and the
        response handshake. A ninth waits at admission, and admitted responses
-       wait in the buffer while ``xbar_rsp_ready`` is low. With
-       ``xbar_rsp_ready`` high, slots come back in time for one response per
-       cycle.
+       wait in the buffer while ``xbar_rsp_ready`` is low. A read or atomic
+       keeps its slot until its response is taken, also while it waits for a
+       fill, so while k of them wait, at most 8 - k requests with a response
+       are admitted in 8 cycles.
    * - ``xbar_inv_ready`` low
      - The invalidation waits, and so does the fill of the miss that caused it.
        Later fills wait behind it because the fill buffer is first in, first
@@ -593,13 +598,15 @@ holds ``ring_out_valid`` low. The cache goes on serving requests, and its
 counters and registers keep their values. A ring access in progress when the
 ring reset began gets no response, and a write in it may or may not have been
 applied. After the reset the node takes the first valid flit as the header of a
-new packet.
+new packet. The master sends its first flit no earlier than the fourth rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises.
 
 Register ring
 =============
 
 Each ring port carries one 8-bit flit and a valid bit per ``ring_clk`` cycle. A
-packet is six flits on consecutive cycles.
+packet is six flits on consecutive cycles, and it may follow the one before it
+with no idle cycle.
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +674,7 @@ writes to read-only registers are ignored.
      - RW
      - 0x00000001
      - Bit 0 enables the counters. Writing 1 to bit 1 clears all counters, and
-       bit 1 reads 0.
+       bit 1 reads 0. Bits [31:2] read 0.
    * - 0x02
      - STATUS
      - RO
@@ -675,7 +682,7 @@ writes to read-only registers are ignored.
      - Bit 0 is set when the tag clear is done (ring accesses wait for the
        clear, and the bit reads 1). Bits [8:4] give the tracker entries in use,
        two cycles behind the tracker, and bits [15:12] the response slots in
-       use.
+       use. Other bits read 0.
    * - 0x10 to 0x19
      - counters
      - RO
@@ -688,9 +695,8 @@ event happens, so an invalidation taken at edge N is counted at edge N+2. The
 lookup counters 0x10 to 0x15 take one edge more, because the tag pipeline
 registers the lookup's outcome once before it forms the event. A clear in the
 same cycle as an event leaves the counter at 0.
-Hit and miss counters look only at the first lookup of a new request. A request
-that is first parked behind an older request to its line counts as neither, and
-each of its replays counts at 0x18.
+Hit and miss counters look only at the first lookup of a new request, which
+counts as a miss unless it hits there, also when it is parked.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +721,8 @@ each of its replays counts at 0x18.
    * - 0x17
      - An invalidation is taken by the crossbar
    * - 0x18
-     - A parked request is replayed
+     - A request is replayed from the tracker (every miss once it can complete,
+       and a parked request each time it is retried)
    * - 0x19
      - A cycle in which a new request waits at admission
 
@@ -744,6 +751,6 @@ The slice relies on the chip for the following.
    serves a hit afterwards. The reset clears the presence masks, and an L1 that
    kept a line would no longer be invalidated when the line is evicted.
 8. ``ring_rst_n`` resets the whole ring, all nodes and the ring master
-   included. The master sends nothing until the ring reset has ended and keeps
-   at most one transaction in flight.
+   included. The master waits after the ring reset as stated under Ring reset
+   and keeps at most one transaction in flight.
 9. ``scan_en`` is held low in functional operation.
