@@ -457,9 +457,10 @@ A partial write or an atomic reads its sector, merges it and writes it back in
 its bank. The slice has 4 atomic lanes (``ATOMIC_LANES``), so an atomic covers
 words 0 to 3 in one pass and words 4 to 7 in another. An atomic that enables
 words in both halves takes two passes, and every other atomic or partial write
-takes one. An operation of P passes admitted at edge n holds its bank for P+1
-cycles, and its write-back later takes one more access of the bank. Other
-requests to that bank are held at admission as follows.
+takes one. A CAS enables only its even words, so with mask 0xF000000F it acts
+on word 0 alone and takes one pass. An operation of P passes admitted at edge n
+holds its bank for P+1 cycles, and its write-back later takes one more access
+of the bank. Other requests to that bank are held at admission as follows.
 
 .. list-table::
    :header-rows: 1
