@@ -98,6 +98,42 @@ foreach net [$block getNets] {
 }
 puts "Last-level clock nets split: $split_nets"
 
+# Last-level drivers on the nearest net of the level above
+# The tree builder places upper levels in the channels, so a split driver in the middle of the
+# core could hang on a level-3 buffer in the south strip, 162 um away (90 ps at SS on route 13's
+# first tree), while another buffer of that level lay 72 um from it. Each last-level driver
+# takes the net of the nearest buffer of the level above its own.
+proc manhattan { a b } {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr { abs($ax - $bx) + abs($ay - $by) }
+}
+set reparented 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_[0-9]+_[0-9]+__f_core_clk_tree(_split)?$} [$inst getName]] } {
+    continue
+  }
+  set input [$inst findITerm A]
+  set upper [net_driver [$input getNet]]
+  if { $upper == "" || ![regexp {^(clkbuf_[0-9]+_)[0-9]+_0_core_clk_tree$} [$upper getName] -> prefix] } {
+    continue
+  }
+  set nearest $upper
+  foreach other [$block getInsts] {
+    if { [regexp "^${prefix}\[0-9\]+_0_core_clk_tree\$" [$other getName]]
+         && [manhattan $other $inst] < [manhattan $nearest $inst] } {
+      set nearest $other
+    }
+  }
+  if { $nearest != $upper } {
+    puts "Clock driver [$inst getName] moved from [$upper getName] to [$nearest getName]"
+    $input disconnect
+    $input connect [[$nearest getFirstOutput] getNet]
+    incr reparented
+  }
+}
+puts "Last-level drivers moved to a nearer upper net: $reparented"
+
 # Leaf cells of the core clock, from pre_cts.tcl
 proc clock_input { inst } {
   foreach name {CLK A} {
