@@ -6,14 +6,13 @@ from the crossbar, answers a read hit in 7 cycles, and talks to its memory contr
 The data sits in 16 fakeram7_256x256 macros in four banks and the tags in 8 fakeregfile_128x64 macros, one per
 way.
 
-**`make signoff` passes from a clean checkout** (route-12, runs/route-12.rst): on a new checkout of 8a8be53 with an
-empty build folder, one `make signoff` ran the frozen netlist (RTL 0e59774) through synthesis, the flow to the
-detailed route, the ECO with new cells (`make eco-route`: the tree's dummy loads taken off its latest branch, 1,576
-delay cells sized to each hold endpoint, 14 repeaters, every net routed again), the threshold-voltage ECO (`make
-eco`), the sign-off command and the own checks in 5 h 02 min, peak 40.7 GB: SIGNOFF PASS, 29 checks passed (lock
-and record among them) and none open, signoff/pending empty, and the own checks pass (insertion delay 340.9 ps,
-skew 51.3 ps, scan shift through all 17 chains, the reset check). Every count and figure along the way equals
-route-8's flow and route-11's ECOs (runs/route-8.rst, runs/route-11.rst), which were run as separate pieces.
+**Route-13 signs off the current RTL** (runs/route-13.rst): `make signoff SIGNOFF_ARGS=--record` in the
+project's folder from an empty build folder, on the RTL of 701b007 (a CAS counts only its even words toward its
+passes) and the tree of 9cab649, gave SIGNOFF PASS (28 passed, the record written anew to runs/signoff.csv) and
+"sign-off exit 0, clock check 0 and 0, scan shift 0, reset check 0": insertion delay 338.5 ps, skew 43.5 ps at SS
+and 34.3 ps at FF, hold cells 4.65%, SLVT 1.8%, utilization 56.5%. The figures in the table below are those of
+route-12 on RTL 0e59774 and were not rewritten from route-13, and neither were the views (make views) or the
+floorplan picture.
 
 Release 1.0 is the commit tagged `v1.0` and its run, route-6 (runs/route-6.rst): `make signoff` on a clean clone
 of 044ba3f, with insertion 398.2 ps, skew 86.6 ps, clock slew at TT, hold -31.8 ps, setup -4.4 ps and slew on 4
@@ -60,12 +59,10 @@ This is what `.ci/run` calls. It runs the four-state reset check (`make reset-xc
 which must fail) and `signoff run signoff/l2_slice.toml --only lock,design,bench,coverage,mutants` beside the
 flow through placement (`make place`). Once the database is placed, three checks run side by side:
 `flow/scripts/check_placed.tcl` on it, the same script on a damaged copy that it must reject
-(`make check-placed-bad`), and `signoff run --early`. `.ci/run` on a clean clone of 6ba0556 with an empty
-HOME passed in 15 min 4 s, apt-get included, with nothing else heavy on the machine (15 min 56 s on 6e36e1e
-beside route-11's `make signoff`, 13 min 19 s on 95fdc44 beside a
-sign-off run of the routing check, 15 min 48 s on cff759e beside route-8's global route, 14 min 10 s on c74091e
-with nothing else heavy on the machine). Of the bench half's checks, the mutants took longest (207 s), so the flow through
-placement sets CI's time. Earlier runs of `.ci/run` with the three placement checks one after another took 25 minutes (4217bcb).
+(`make check-placed-bad`), and `signoff run --early`. `.ci/run` on a clean clone of 9cab649 with an empty
+HOME passed in 12 min 24 s, apt-get included, beside route-13's global route (13 min 32 s on 123ed8e beside
+route-13's first tree and global route, 15 min 4 s on 6ba0556 with nothing else heavy on the machine). Of the
+bench half's checks, the mutants take longest (186 s on 9cab649), so the flow through placement sets CI's time.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` (databases under
 `build/flow/`); `make check-clock DB=...` and `check-clock-bad` (skew over flops and macro clock pins, insertion,
@@ -132,6 +129,8 @@ Open:
   and the tag macros' Liberty power (5.8 mW against the specification's 1 mW) decides the worst drop point.
 
 RTL freeze is declared at commit 0e59774. From there on every RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit. The frozen netlist (95,768 standard cells and 24
+review finding or a failing test, named in its commit. One change has been made since: at 701b007 a CAS counts
+only its even words toward its passes, so one whose mask also sets an odd word of the other half takes one pass
+(the atomics test's admission check failed before it). It synthesizes to 95,818 cells (route-13). The frozen netlist (95,768 standard cells and 24
 macros, 15,051 um2 of cells and 46,935 um2 of macros) fixes a core of 479.1 x 239.5 um and a die of
 483.5 x 243.8 um at 54% and 2:1 (trial-10).
