@@ -267,8 +267,20 @@ final density overflow.
      - 0 (router); 0 at sign-off, SIGNOFF PASS
      - 17,395 (last database)
      - 479.1 x 239.5
+   * - route-13
+     - 701b007 (CAS passes), tree 9cab649
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder; the tree stage with the fix
+       run in a clone on the same placed database, then the flow from global route, both ECOs,
+       sign-off and own checks
+     - -64.6 routed (the ECO's reading); +6.9 after the threshold-voltage ECO (its reading); SIGNOFF PASS
+     - 0 on the last database
+     - -6.6 ps routed; +1.0 ps (the ECO's reading); insertion 338.5 ps, skew 43.5 ps
+     - 0 (global route)
+     - 0 (router); SIGNOFF PASS
+     - 17,363 (last database)
+     - 479.1 x 239.5
 
 Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst, tree-3.rst, route-1.rst, route-2.rst, route-3.rst,
-route-4.rst, route-6.rst, route-7.rst, route-8.rst, route-10.rst, route-11.rst, route-12.rst. The tree runs took a trial netlist past
+route-4.rst, route-6.rst, route-7.rst, route-8.rst, route-10.rst, route-11.rst, route-12.rst, route-13.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.
