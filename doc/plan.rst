@@ -623,7 +623,9 @@ The tree is built in four steps (``flow/scripts/pre_cts.tcl`` and
    (runs/route-4.rst). Each last-level net of 8 or more cluster buffers is
    then split, a second driver taking its far half (``CTS_SPLIT_LOADS``): on
    route 6 one such net of 12 loads took 56 ps of wire and 180 ps of slew
-   routed, against 31 and 101 ps on the estimate (runs/route-7.rst). The
+   routed, against 31 and 101 ps on the estimate (runs/route-7.rst). Each
+   last-level driver, split or not, then takes its input from the nearest
+   buffer of the level above, where the builder hung it on a farther one. The
    builder's own repair of long clock nets is left off. On route 7 it put a
    repeater on two last-level nets, a stage more in front of 16 cluster
    buffers, and the latest sinks hung behind them. Without it, the split
