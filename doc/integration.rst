@@ -2,7 +2,7 @@
 l2_slice integration notes
 ==========================
 
-The slice is a hard block of 483.462 x 243.810 um, placed 16 times on the chip.
+The slice is a hard block of 483.408 x 243.810 um, placed 16 times on the chip.
 It is flat inside, with 24 SRAM macros in four bank columns and a centre column
 of tag macros, and its signals use M1 to M7. Crossbar pins are on the north
 edge, memory-channel pins on the south edge, and the clocks, resets, ring and
@@ -14,25 +14,21 @@ What the slice does at its ports is specified in the interface specification
 (``doc/plan.rst``). This note gives what chip integration needs on top of
 those to place and connect it.
 
-The views below were built from route-11's last database, on which the
-sign-off command passes (SIGNOFF PASS, ``runs/route-11.rst``). That database
-is route-8's routed database (``make signoff`` on a clean clone of 5c7e663,
-``runs/route-8.rst``) taken through both ECOs of d97a184, each stage started
-by hand with the Makefile's commands. ``make signoff`` on a clean checkout
-(route-12, ``runs/route-12.rst``) ran every stage in one run to the same
-sign-off figures; the views were not written again from its database.
-Release 1.0 (route-6) carries the misses
-of its own run. Every measured figure below names the run that produced it.
+The views below were built by ``make views`` from the last database of
+route-14, ``make signoff`` on a clean checkout of 60facc8 with every stage in
+one run, on which the sign-off command gives SIGNOFF PASS
+(``runs/route-14.rst``). Every measured figure below is route-14's unless it
+names another run.
 
-.. figure:: ../runs/route-11-floorplan.png
+.. figure:: ../runs/route-14-floorplan.png
 
-   Floorplan of route-11, routing left out. Macros are light green, with every
+   Floorplan of route-14, routing left out. Macros are light green, with every
    second tag macro tinted darker to show the edges of the two stacks of four.
    Cells are coloured by unit: request, response and invalidation ports
    yellow, data banks cyan, tag pipeline, tracker and pipeline control
    magenta, memory port red, and the ring node, register block and reset
    synchronizers orange. Repair and clock buffers are grey. Made with
-   ``make floorplan-image DB=... IMAGE_PNG=runs/route-11-floorplan.png``.
+   ``make floorplan-image DB=... IMAGE_PNG=runs/route-14-floorplan.png``.
 
 Views
 =====
@@ -42,11 +38,11 @@ Views
 (``build/flow/results/asap7/l2_slice/eco``). The folder must hold
 ``6_final.odb``, ``.gds``, ``.v``, ``.spef`` and ``.sdc``, and the target
 stops with the name of the first file that is missing. It does not run the
-flow. On route-11's last database it took 5.1 minutes in three OpenROAD
+flow. On route-14's last database it took 4.1 minutes in three OpenROAD
 sessions, one after the other, each under 4 GB. The clock check's own verdict
 does not stop the target, so that views of a database that misses a clock
 target can still be built, but the target fails when the check does not run to
-its end or writes no report. On route-11 the check passes.
+its end or writes no report. On route-14 the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +97,9 @@ netlist, the SPEF and ``l2_slice_shift.sdc``.
 Outline and pins
 ================
 
-The die is 483.462 x 243.810 um and the core inside it 479.1 x 239.5 um, 2.16
+The die is 483.408 x 243.810 um and the core inside it 479.1 x 239.5 um, 2.16
 um in from each edge. Pin positions are measured from the lower left corner
-of the die (route-2).
+of the die, read from the abstract (``l2_slice.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +163,7 @@ registers. The chip's clock tree should therefore reach the slice's clock pins
 earlier than the crossbar's and the memory controller's registers by the mean
 latency in the table, taken at SS, where setup is closed. The FF row is the
 one to use for hold at the fast corner. The latest sink is the insertion
-delay, which the specification limits to 350 ps. Route-11 meets it at 340.9 ps
-(route-6 missed it by 48.2 ps).
+delay, which the specification limits to 350 ps.
 
 .. list-table::
    :header-rows: 1
@@ -182,30 +177,30 @@ delay, which the specification limits to 350 ps. Route-11 meets it at 340.9 ps
      - Skew (ps)
    * - ``core_clk``
      - SS
-     - 314.8
-     - 289.6
-     - 340.9 (a data bank flop)
-     - 51.3
+     - 315.9
+     - 295.0
+     - 338.5 (a tracker flop)
+     - 43.5
    * - ``core_clk``
      - FF
-     - 231.5
-     - 210.4
-     - 255.3
-     - 44.9
+     - 230.4
+     - 215.3
+     - 249.6
+     - 34.3
    * - ``ring_clk``
      - SS
-     - 100.7
-     - 99.4
-     - 101.8
-     - 2.5
+     - 101.1
+     - 100.2
+     - 102.5
+     - 2.4
    * - ``ring_clk``
      - FF
-     - 65.2
-     - 63.8
-     - 66.5
-     - 2.7
+     - 65.5
+     - 64.5
+     - 66.9
+     - 2.4
 
-These are route-11 figures from the clock report, with extracted parasitics,
+These figures are from the clock report, with extracted parasitics,
 taken as the midpoint of the early and late arrival so that the 5% OCV derate
 drops out. The latency of every macro clock pin and its offset from the mean
 of the flops are listed in ``clock_report.txt``. The clock report includes the
@@ -318,7 +313,7 @@ both clocks run at 100 MHz (10 ns).
 
    * - Chains
      - Clock
-     - Flops in each chain (route-11)
+     - Flops in each chain
    * - 0, 2, 4, 6, 9, 11, 13
      - ``core_clk``
      - 1,375
@@ -332,7 +327,7 @@ both clocks run at 100 MHz (10 ns).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and all 22,105 scan
 flops are on a chain. A full load of the longest chain takes 1,376 shifts,
 13.8 us at 100 MHz. ``make scan-sim`` shifts a pattern through all 17 chains
-of the route-11 final netlist without a mismatch.
+of the final netlist without a mismatch.
 
 Power
 =====
@@ -393,10 +388,9 @@ feeds the slice more sparsely than this will see a larger drop inside it.
 The specification allows 3% static drop on each rail, 21 mV at 0.7 V, and the
 slice takes all of it from its feed points down. The drop in the chip's grid,
 bumps and package up to those points is on top of it and must be budgeted at
-the chip level. On route-11, sign-off measures 130.3 mW on the workload, VDD
-2.38% (16.6 mV) and VSS 2.48% (17.3 mV), both worst over tag macros, whose
-Liberty power is pessimistic. On route-2, before the channels' rails got their
-straps, VDD was 3.02% at the root buffer of the ``core_clk`` tree.
+the chip level. Sign-off measures 131.4 mW on the workload, VDD 2.37% (16.6
+mV), worst over a tag macro, whose Liberty power is pessimistic, and VSS
+2.58% (18.1 mV), worst at a macro clock buffer in the centre column.
 
 Address and other requirements
 ==============================
@@ -418,9 +412,9 @@ estimates:
   and skew of ``core_clk``, because the views give the macros no clock-tree
   latency of their own
 * every sign-off slack on a path that starts or ends at a macro
-* the hold-buffer share, 5.11% of the cell area on route-11 (5,404 repair
-  buffers, 5,408 macro input delay cells and 1,576 ECO delay cells), because
-  the 5,408 delay cells at the macro inputs are sized for the views' 50 ps
+* the hold-buffer share, 4.65% of the cell area (4,900 repair
+  buffers, 5,406 macro input delay cells and 924 ECO delay cells), because
+  the 5,406 delay cells at the macro inputs are sized for the views' 50 ps
   hold time
-* the power and the drop, whose macro part (95.4 of the 130.3 mW on
-  route-11) comes from the typical Liberty
+* the power and the drop, whose macro part (95.4 of the 131.4 mW)
+  comes from the typical Liberty

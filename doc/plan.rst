@@ -907,8 +907,9 @@ settle within one core cycle.
 Status
 ======
 
-The figures below come from the runs named with them (records in ``runs/``).
-Parasitics after placement and after the tree are estimates from placement.
+The figures below are those of route-14 (``make signoff`` on a clean checkout
+of 60facc8, every stage in one run; ``runs/route-14.rst``) unless the row names
+another run. The history of each figure is in the run records (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -921,135 +922,77 @@ Parasitics after placement and after the tree are estimates from placement.
    * - Standard cells
      - about 50,000
      - synthesis
-     - 106,161 at 8 lanes (trial-2), 95,768 at 4 lanes (trial-10)
+     - 106,161 at 8 lanes (trial-2); 95,794 at 4 lanes
    * - ``ATOMIC_LANES``
      - 4 to 8
      - synthesis
      - 4 (commit 0833155)
    * - Cell area
      - 9,000 |um2| planned
-     - synthesis, clock tree
-     - 15,051 |um2| after synthesis (trial-10), 17,218 |um2| routed
-       (route-2)
+     - synthesis, routing
+     - 15,051 |um2| after synthesis of the frozen RTL (trial-10);
+       17,363 |um2| on the last database
    * - Utilization and outline
      - 54%, 2:1
-     - floorplan, clock tree
+     - floorplan, routing
      - 54.0% at floorplan, core 479.1 x 239.5 um, die 483.5 x 243.8 um
-       (trial-10, frozen RTL); 56.4% routed (route-2)
+       (trial-10, frozen RTL); 56.5%, die 483.4 x 243.8 um on the last database
    * - Floorplan and scan checks
      - all pass
      - placement
-     - all pass (CI on every landing); all 17 chains (22,105 flops) shift
-       correctly in the routed route-2 netlist
+     - all pass (CI on every landing); all 17 chains (22,105 flops)
+       shift correctly in the final netlist
    * - Worst setup slack at SS
-     - -47 ps at first placement
-     - placement, clock tree
-     - -26.4 ps placed, 2 endpoints (trial-10); -14.9 ps after the tree,
-       -14.4 ps at global route, -39.4 ps routed and extracted at sign-off,
-       83 endpoints, no ECO (route-2); -52.7 ps routed and -42.8 ps after
-       one ECO round and its detailed route (route-3, the flow's report);
-       -71.0 ps routed and -28.7 ps on the ECO database at sign-off
-       (route-4); -31.6 ps routed and -4.4 ps on 2 endpoints on the ECO
-       database at sign-off (route-6); -39.1 ps routed and -10.9 ps on 2
-       endpoints on the ECO database at sign-off (route-7); -37.3 ps routed
-       and +5.5 ps, met, on the ECO database at sign-off (route-8); +2.6 ps
-       on the last ECO database at sign-off, met (route-11)
+     - 0
+     - routing
+     - -64.6 ps routed before the ECOs (the ECO's reading);
+       +6.9 ps on the last database at sign-off
+   * - Worst hold slack
+     - 0
+     - routing
+     - -6.6 ps routed before the ECOs (the ECO's reading);
+       +1.5 ps at FF on the last database at sign-off
    * - Insertion delay
      - 350 ps
      - clock tree
-     - 368.8 ps routed at an SRAM clock pin (route-2); 359.8 ps routed at a
-       tracker flop, 357.1 ps estimated after the tree (route-3); 409.8 ps
-       routed against 362.2 ps estimated, with clusters of 24 leaf cells
-       (route-4); 398.2 ps routed against 369.6 ps estimated, with clusters
-       of 12 (route-6); 392.8 ps routed against 381.7 ps estimated, with leaf
-       groups across macros and last-level nets split (route-7); 347.5 ps
-       routed against 348.4 ps estimated, met, with one trunk buffer and none
-       of the tree builder's repeaters (route-8); 340.9 ps after both ECOs,
-       met, with the tree's dummy loads off its latest branch (route-11)
+     - 352.5 ps on the tree's database (route-13, the same placement and
+       tree); 338.5 ps at SS on the last database
    * - Skew over flops and macro clock pins
      - 80 ps
      - clock tree
-     - 61.8 ps at SS, 58.3 ps at FF routed (route-2); 51.2 ps and 50.9 ps
-       (route-3); 102.3 ps and 99.2 ps (route-4); 86.6 ps and 80.4 ps
-       (route-6); 66.1 ps and 64.9 ps (route-7); 58.1 ps and 49.9 ps
-       (route-8); 51.3 ps and 44.9 ps (route-11)
+     - 43.5 ps at SS and 34.3 ps at FF on the last database
    * - Hold-buffer share
      - under 10% of cell area
-     - clock tree
-     - 4.85% routed, 6,040 repair buffers and 5,408 macro input delay cells
-       (route-2); 4.92% routed (route-3); 5.48% (route-4); 4.88% (route-6);
-       4.79% (route-7); 4.56% (route-8); 5.11% (route-11)
+     - clock tree, routing
+     - 4.65% on the last database
    * - SLVT share
      - at most 25% of cells
      - routing
-     - 1.3%, the clock buffers and leaf gates (route-2); 1.5% (route-3);
-       1.6% after the threshold-voltage ECO (route-4 and route-6); 1.7%
-       (route-7); 1.7% (route-8); 1.6% (route-11)
+     - 1.8% on the last database, the clock buffers, leaf gates and the
+       threshold-voltage ECO's swaps
    * - Static IR drop
      - 3% per rail
      - routing
-     - VDD 3.02%, VSS within the limit, at 129.5 mW on the workload
-       (route-2 sign-off); VDD 2.28% and VSS 2.39% by ``make ir-estimate``
-       on the routed route-3 database; VDD 2.36% and VSS 2.47% at 130.1 mW
-       (route-4 sign-off); VDD 2.37% and VSS 2.50% at 131.8 mW (route-6
-       sign-off); VDD 2.37% and VSS 2.48% at 131.5 mW (route-7 sign-off);
-       VDD 2.38% and VSS 2.48% at 130.2 mW (route-8 sign-off); VDD 2.38% and
-       VSS 2.48% at 130.3 mW (route-11 sign-off)
+     - VDD 2.37% and VSS 2.58% at 131.4 mW on the workload (sign-off)
    * - Read hit latency
      - 7 cycles
      - testbench
-     - 7 (commit 0e59774)
+     - 7
    * - Hit throughput
      - 32 bytes per cycle
      - testbench
-     - 32 (commit 0e59774)
+     - 32
 
-``signoff run --only lock,design,bench,coverage,mutants`` passes at commit
-0e59774: all 11 testbench runs, 100% of lines and branches, and every mutant
-caught. ``make -C model model`` passes, with each of its four runs under five
-minutes. A first pass (route-1, the trial-5 netlist) has been routed and
-streamed and has had a whole sign-off run. The frozen netlist has then been
-routed to no violation and streamed (route-2), and its sign-off misses stand
-in signoff/pending (runs/route-2.rst). Route 3 routed the frozen netlist again
-with the tree, grid and ECO changes of runs/tree-3.rst and runs/route-3.rst and
-was measured with the project's own scripts. Its rows reach 0.5 um into the
-macro keep-out. Route 4 is ``make signoff`` on a clean clone of 1113863: it
-routes clean and passes DRC, LVS and the drop limit, and fails on hold, setup,
-port skew and slew, and in the project's clock check on skew and insertion,
-most of it from its tree's clusters of 24 leaf cells (runs/route-4.rst), which
-3528cde takes back. Route 6, ``make signoff`` on a clean clone of 044ba3f with
-clusters of 12, is the run of release 1.0: it routes clean and passes DRC, LVS
-and the drop limit, and misses insertion delay (398.2 ps), skew (86.6 ps),
-clock slew at TT on 2 pins, hold at FF and TT, setup by 4.4 ps on 2 endpoints
-and slew on 4 pins, most of it from one last-level clock net that routed about
-50 ps slower than its estimate (runs/route-6.rst). Route 7, ``make signoff``
-from the tree on (flow 47e5c67, route 6's placement), splits leaf groups
-across macros and the last-level nets: clock slew, slew and skew (66.1 ps)
-pass, and it misses setup by 10.9 ps on 2 endpoints, hold at FF by 5.8 ps on
-26 endpoints and insertion delay (392.8 ps) (runs/route-7.rst). Route 8,
-``make signoff`` on a clean clone of 5c7e663, builds the tree with one trunk
-buffer and without the tree builder's repeaters, and meets insertion delay
-(347.5 ps) and skew (58.1 ps) routed. Its second ECO stopped in its detailed
-route, so sign-off ran on the first ECO's database: setup, clock slew, port skew and the drop limit pass, and hold at FF (-13.0 ps on 113 endpoints) and slew on 4 to 8 clock gate SE pins on one scan enable net miss
-(runs/route-8.rst). Route 10 takes route 8's routed database through the ECO
-with new cells (delay cells sized to each hold endpoint, every signal net routed
-again) and then the threshold-voltage ECO: setup (+2.7 ps), hold (+4.2 ps at
-FF) and slew pass at sign-off, routing fails on 493 spacing markers between
-kept clock wires and rerouted signal wires, and insertion delay comes out at
-350.7 ps (runs/route-10.rst). Route 11 runs the same ECOs on the same database with
-every net routed again and the tree's dummy loads taken off its latest
-branch, and the sign-off command passes on its last database (SIGNOFF PASS),
-with insertion delay at 340.9 ps and skew at 51.3 ps in the project's clock
-check (runs/route-11.rst). Its stages after the detailed route were started by
-hand. Route 12 is ``make signoff`` on a clean checkout of 8a8be53 through every
-stage in one run (5 h 02 min): SIGNOFF PASS with every own check passing, and
-every count and figure equal to route 8's flow and route 11's ECOs
-(runs/route-12.rst).
+The sign-off command's bench, coverage and mutant checks pass on the current
+RTL (route-14). ``make -C model model`` passes, with each of its four runs
+under five minutes.
 
 RTL freeze is declared at commit 0e59774, and every later RTL change needs a
 reason from a report, a review finding or a failing test. The frozen netlist
 has 15,051 |um2| of standard cells beside 46,935 |um2| of macros, so 54%
 utilization at 2:1 fixes a core of 479.1 x 239.5 um and, with the 2.16 um
-margin, a die of 483.5 x 243.8 um.
+margin, a die of 483.5 x 243.8 um. The current RTL has 15,032 |um2| of cells
+after synthesis, which gives a core and die one site narrower (die 483.4 x
+243.8 um, route-14).
 Timing figures that involve the macros rest on their typical-only models and
 are estimates.

@@ -279,8 +279,19 @@ final density overflow.
      - 0 (router); SIGNOFF PASS
      - 17,363 (last database)
      - 479.1 x 239.5
+   * - route-14
+     - 60facc8 (the current commit's RTL, tree and flow)
+     - ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout with an empty build folder, every
+       stage in one run (4 h 13 min): flow, both ECOs, sign-off, own checks; then ``make views``
+     - -64.6 routed (the ECO's reading); +6.9 (sign-off, met) on the last database
+     - 0 on the last database
+     - -6.6 ps routed; +1.5 ps at FF, met (clock skew 43.5 ps, insertion 338.5 ps)
+     - 0 (global route)
+     - 0 (router); 0 at sign-off, SIGNOFF PASS
+     - 17,363 (last database)
+     - 479.1 x 239.5
 
 Records: trial-1.rst to trial-10.rst, tree-1.rst, tree-2.rst, tree-3.rst, route-1.rst, route-2.rst, route-3.rst,
-route-4.rst, route-6.rst, route-7.rst, route-8.rst, route-10.rst, route-11.rst, route-12.rst, route-13.rst. The tree runs took a trial netlist past
+route-4.rst, route-6.rst, route-7.rst, route-8.rst, route-10.rst, route-11.rst, route-12.rst, route-13.rst, route-14.rst. The tree runs took a trial netlist past
 placement; their overflow is global route's, and tree-1's DRC count is the router's own at the point where it
 was stopped.

@@ -10,7 +10,8 @@ span, and it is 36 cycles with the change (bound 40). Every stage ran on this ma
 47 GB) with the flow's pinned thread counts, from an empty build folder, with ``make signoff
 SIGNOFF_ARGS=--record`` in the project's folder.
 
-Synthesis gave 95,818 standard cells, 50 more than the frozen netlist of 0e59774.
+Synthesis gave 95,794 standard cells and the 24 macros (95,818 cells in Yosys's count), 26
+standard cells more than the frozen netlist of 0e59774.
 
 First tree
 ----------
@@ -81,7 +82,7 @@ and first tree count for the run; the second tree is the one that was kept.
    * - Synthesis to detailed placement
      - 10.3 min (synthesis 2.2, global placement 4.5)
      - 1.8 GB
-     - placed, 95,818 cells after synthesis
+     - placed, 95,794 standard cells after synthesis
    * - Clock tree (first start, then the fix)
      - 7.2 min, then 6.2 min
      - 2.8 GB
