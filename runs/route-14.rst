@@ -5,10 +5,12 @@ Route 14 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 60facc
 the repository with an empty build folder, on this machine (15 cores, 47 GB) and the flow's pinned
 thread counts. Every stage ran in this one run: synthesis of the current RTL (701b007's CAS pass
 count), the flow with the tree of 9cab649, the ECO with new cells and the threshold-voltage ECO to
-GDS, then the sign-off command (8 jobs) on the last database and the project's own checks. Nothing else heavy ran on the machine during the flow. ``make views`` and the floorplan picture ran on the last database while the sign-off command ran.
+GDS, then the sign-off command (8 jobs) on the last database and the project's own checks.
+Nothing else heavy ran on the machine during the flow. ``make views`` and the floorplan picture
+ran on the last database while the sign-off command ran.
 
-The whole target took 4 h 12 min 47 s of wall clock, with a peak of 42.3 GB in one process (the ECO with new cells' detailed route),
-and ended with:
+The whole target took 4 h 12 min 47 s of wall clock, with a peak of 42.3 GB in one process (the
+ECO with new cells' detailed route), and ended with:
 
 .. code-block:: text
 
@@ -115,6 +117,8 @@ Sign-off
 
 Own checks
 ----------
+
+The lines of ``make check-clock`` on the last database, shortened:
 
 .. code-block:: text
 
